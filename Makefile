@@ -18,7 +18,7 @@ export BUILD_DIR THREADS FLOW_SDC
 export FLOW_DIR := $(CURDIR)/flow
 export RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: synth floorplan scan pdn place cts grt route gds final ci-flow check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco gds final ci-flow check-floorplan check-floorplan-selftest clean-flow FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -27,7 +27,8 @@ pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 grt: $(BUILD_DIR)/7_grt.odb
-route: $(BUILD_DIR)/final.odb
+route: $(BUILD_DIR)/8_route.odb
+eco: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 final: gds
 
@@ -37,11 +38,12 @@ floorplan_inputs = $(HASH)/synth.sha1 flow/scripts/floorplan.tcl flow/settings.t
 scan_inputs = $(HASH)/floorplan.sha1 flow/scripts/scan.tcl
 pdn_inputs = $(HASH)/scan.sha1 flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl
 timing_scripts = flow/scripts/corners.tcl flow/scripts/constraints.tcl
-place_inputs = $(HASH)/pdn.sha1 flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/check_supplies.tcl flow/scripts/constraints.tcl
+place_inputs = $(HASH)/pdn.sha1 flow/scripts/place.tcl flow/scripts/place_repair.tcl flow/scripts/stitch.tcl flow/scripts/check_supplies.tcl flow/scripts/constraints.tcl
 cts_inputs = $(HASH)/place.sha1 flow/scripts/cts.tcl flow/scripts/clock_report.tcl $(timing_scripts)
 grt_inputs = $(HASH)/cts.sha1 flow/scripts/grt.tcl $(timing_scripts)
 route_inputs = $(HASH)/grt.sha1 flow/scripts/drt.tcl
-gds_inputs = $(HASH)/route.sha1 flow/scripts/gds.py
+eco_inputs = $(HASH)/route.sha1 flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/final_timing.tcl flow/scripts/check_supplies.tcl $(timing_scripts)
+gds_inputs = $(HASH)/eco.sha1 flow/scripts/gds.py
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
 # that a stage reruns on new content and never on a new date alone
@@ -57,7 +59,8 @@ $(HASH)/place.sha1: $(HASH)/pdn.sha1
 $(HASH)/cts.sha1: $(HASH)/place.sha1
 $(HASH)/grt.sha1: $(HASH)/cts.sha1
 $(HASH)/route.sha1: $(HASH)/grt.sha1
-$(HASH)/gds.sha1: $(HASH)/route.sha1
+$(HASH)/eco.sha1: $(HASH)/route.sha1
+$(HASH)/gds.sha1: $(HASH)/eco.sha1
 
 # Show a stage's progress lines and errors from its log
 show = { grep -E '^($(1)):|ERROR|^Error|^Signal' || true; }
@@ -89,6 +92,8 @@ $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_scan.odb $(HASH)/pdn.sha1
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pdn.odb $(HASH)/place.sha1
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/5_place.log | $(call show,place|stitch)
 	$(call check_matches,$(LOGS)/5_place.log)
+	$(OPENROAD) flow/scripts/place_repair.tcl 2>&1 | tee $(LOGS)/5_place_repair.log | $(call show,place)
+	$(call check_matches,$(LOGS)/5_place_repair.log)
 	klayout -zz -rd def_file=$(BUILD_DIR)/5_place.def -rd png_file=$(BUILD_DIR)/reports/place.png -r flow/scripts/image.py
 
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb $(HASH)/cts.sha1
@@ -99,14 +104,24 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb $(HASH)/grt.sha1
 	$(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(LOGS)/7_grt.log | $(call show,grt)
 	$(call check_matches,$(LOGS)/7_grt.log)
 
-# Route, fill and write the final database and DEF
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/7_grt.odb $(HASH)/route.sha1
+# Route and repair antennas
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb $(HASH)/route.sha1
 	$(OPENROAD) flow/scripts/drt.tcl 2>&1 | tee $(LOGS)/8_route.log | $(call show,drt)
+
+# Repair timing on the extracted wires, fill, and write the final database and DEF
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb $(HASH)/eco.sha1
+	EXTRACT_ODB=$(BUILD_DIR)/8_route.odb EXTRACT_SPEF=$(BUILD_DIR)/8_route.spef \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/9_extract_route.log | $(call show,extract)
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log | $(call show,eco)
+	$(call check_matches,$(LOGS)/9_eco.log)
+	EXTRACT_ODB=$(BUILD_DIR)/final.odb EXTRACT_SPEF=$(BUILD_DIR)/final.spef \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/9_extract_final.log | $(call show,extract)
+	$(OPENROAD) flow/scripts/final_timing.tcl 2>&1 | tee $(LOGS)/9_final_timing.log | $(call show,final)
 
 # Stream the final layout with the kit's cell and SRAM layouts
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(HASH)/gds.sha1
 	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ -rd top_name=$(DESIGN) \
-	  -r flow/scripts/gds.py 2>&1 | tee $(LOGS)/9_gds.log
+	  -r flow/scripts/gds.py 2>&1 | tee $(LOGS)/10_gds.log
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(BUILD_DIR)/5_place.odb
@@ -167,6 +182,8 @@ clean-flow:
 # Sign-off command and its configuration
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
+# --record renews runs/signoff.csv after a release run
+SIGNOFF_FLAGS ?=
 
 .PHONY: test ci ci-function ci-early signoff
 
@@ -185,6 +202,9 @@ ci-early: $(BUILD_DIR)/5_place.odb
 # Full sign-off on the final layout, with the project's own checks
 signoff: final
 	@status=0; \
-	$(MAKE) -k check-floorplan own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) -k check-floorplan own-checks views check-views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	exit $$status
+
+# Hand-off views
+include flow/views.mk

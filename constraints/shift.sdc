@@ -38,3 +38,11 @@ set_input_delay {*}$clk_outside -max 3.0 $other_inputs
 set_input_delay {*}$clk_outside -min 0.0 $other_inputs
 set_output_delay {*}$clk_outside -max 3.0 $other_outputs
 set_output_delay {*}$clk_outside -min 0.0 $other_outputs
+
+# No chain crosses between clk and pclk, and scan_en deselects the functional
+# inputs that do, so the crossings keep the functional scheme: a bound of one
+# shift period and no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -2,10 +2,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only
-the requirements and the plan. Each finding below is a failing case that they worked through,
-with the change made and the test or run that covers it. A second review of the plan added the
-cases S1 to S5. Test names are the testbench's runs (``+test=NAME``).
+Each finding below is a failing case found in the review of the plan, with the change made and the
+test or run that covers it. The cases S1 to S5 come from a second review of the plan. Test names
+are the testbench's runs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1

@@ -10,32 +10,171 @@ the specification (*Fonyod-MEP specification*, sections Timing budgets and Floor
 Views
 =====
 
+``make views`` writes the hand-off views from the routed database into
+``build/fonyod_mep/views/``, and ``make check-views`` reads them back. The GDS is written by
+``make final`` as ``build/fonyod_mep/final.gds``. To write the views from another routed
+database, such as a released one, name it in ``VIEWS_DB`` and give the views a folder of your
+own. Make then leaves that database alone instead of rebuilding it from its stages::
+
+   make views BUILD_DIR=/path/to/folder VIEWS_DB=/path/to/release/final.odb
+   make check-views BUILD_DIR=/path/to/folder
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
-   * - View
-     - Use
-   * - GDS
-     - the layout, streamed from the routed database with the kit's cells and SRAMs
-   * - LEF
-     - the abstract for placement and routing at the top level, with the pins and the
-       TopMetal1 power straps
-   * - Liberty
-     - timing models at the slow, typical and fast corners, each written in a session with one
-       corner loaded
-   * - Verilog netlist
-     - the final netlist, for gate-level simulation and equivalence checks
-   * - SPEF
-     - the block's parasitics at each corner, for flat timing of the top level
-   * - SDC
-     - the constraints by mode (functional and scan shift)
-   * - pin placement
-     - the pins of each edge, in order, with their coordinates
+   * - File
+     - Contents
+   * - ``fonyod_mep.lef``
+     - the abstract, with the 230 signal pins, the VDD and VSS straps on TopMetal1 as supply
+       pins, and an obstruction over the whole block on every layer from Metal1 to TopMetal1
+   * - ``fonyod_mep_<corner>.lib``
+     - the timing model of the block at one corner, functional mode
+   * - ``fonyod_mep.v``
+     - the final netlist without supplies and without fill cells, for gate-level simulation
+       and equivalence checks
+   * - ``fonyod_mep_pg.v``
+     - the same netlist with VDD and VSS on every cell and the fill cells kept, for LVS and
+       power analysis
+   * - ``fonyod_mep_<corner>.spef``
+     - the extracted parasitics at one corner, for flat timing of the top level with the netlist
+   * - ``fonyod_mep_func.sdc``, ``fonyod_mep_shift.sdc``
+     - the constraints of each mode as read on the routed block
+   * - ``fonyod_mep_pins.csv``
+     - one row per signal pin with its name, direction, edge, layer and the x and y of its
+       centre in um, edge by edge (west, north, east, south), west and east from south to
+       north, north and south from west to east
 
-The flow writes the GDS, the routed database and the SDC today. The make target that writes the
-LEF, the Liberty views, the netlist, the SPEF and the pin list from the routed database is not
-written yet, so these views cannot be handed over from this revision.
+Every timed view exists at the three corners below. The fast views take the SRAM at -55 °C,
+because the kit has no SRAM Liberty at -40 °C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Standard cells
+     - SRAM
+     - Capacitance
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 °C
+     - 1.08 V, 125 °C
+     - 1.12 times nominal
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 °C
+     - 1.20 V, 25 °C
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 °C
+     - 1.32 V, -55 °C
+     - 0.88 times nominal
+
+Abstract and pin list
+---------------------
+
+The LEF is written by ``write_abstract_lef -bloat_occupied_layers``. Because every layer up to
+TopMetal1 is obstructed over the whole block, your routes can cross the block on TopMetal2
+alone. The LEF gives no antenna areas for the pins, and your antenna check cannot see the gates
+behind them. The pin list is taken from the same database and gives the signal pins only. The
+supply pins are in the LEF.
+
+Timing models
+-------------
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session that holds its own
+corner alone, on the parasitics of that corner and the functional constraints. A session with a
+second corner loaded would give the fast model the slow corner's clock-to-output. Every arc
+counts from the block's pin. The constraints drive each input from ``sg13g2_buf_4``. For the
+models that cell is replaced by the slew that it gives (0.29, 0.17 and 0.10 ns on ``clk`` at
+slow, typical and fast), because your tool counts the delay of your own driver itself. With
+the driving cell kept, each clock-to-output arc at the slow corner would be about 0.17 ns longer
+on ``clk`` and 0.27 ns longer on ``pclk``. The input arcs are scalar and hold for an input slew
+near that of ``sg13g2_buf_4``. VDD and VSS are written as ``pg_pin`` groups with the corner's
+voltage.
+
+The setup and hold values contain the block's own clock insertion delay, which the model also
+gives as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``pclk``. Balance your
+clock tree against those figures. The port budgets under Port timing count from the mean
+arrival at the block's registers, and the large hold values at the pins below assume that
+balance.
+
+.. list-table:: Port timing in the models of the current layout (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - ``clk`` insertion delay, min to max
+     - 2.15 to 3.10
+     - 1.39 to 2.06
+     - 0.96 to 1.44
+   * - ``pclk`` insertion delay, min to max
+     - 1.37 to 1.85
+     - 0.90 to 1.24
+     - 0.62 to 0.88
+   * - ``clk`` to ``mom_power[0]`` at 20 fF
+     - 4.19
+     - 2.63
+     - 1.75
+   * - ``dwell_i[0]`` setup, hold
+     - -1.47, 1.63
+     - -0.99, 1.09
+     - -0.73, 0.81
+
+The models leave out the following:
+
+- Scan shift. The functional constraints hold ``scan_en`` and ``test_mode`` at 0, and these two
+  pins carry no arcs. Time scan shift from the netlist, the SPEF and ``fonyod_mep_shift.sdc``.
+- Arcs on ``apb_prdata[31:16]``, which a tie cell holds at 0.
+- Register-to-register and SRAM paths inside the block. These are timed on the block itself,
+  and the README gives their state.
+- Power. The models hold no leakage or switching power.
+
+Parasitics and netlist
+----------------------
+
+The SPEF is extracted by OpenRCX with the flow's rules for the kit, which come from the
+reference extractor and are nominal only. The slow and fast files scale every ground and
+coupling capacitance by 1.12 and 0.88, the spread of the kit's min and max rule sets, which is
+what the sign-off timing applies too. Resistance is nominal at every corner. Coupling below
+0.1 fF is grounded. The outputs of the 791 clock-tree dummy loads (``clkload*``) are open and
+have no parasitics. Every other driver is annotated.
+
+The netlists are written by ``write_verilog`` from the same database, and their names match the
+SPEF and the constraints. The tie cell behind ``apb_prdata[31:16]`` reaches the ports through
+``assign`` statements.
+
+Constraints
+-----------
+
+The SDC views are written by ``write_sdc`` after the committed constraints of each mode are read
+on the routed block with all three corners and their parasitics loaded. The port budgets then
+count from the register whose clock arrives nearest the mean at every corner. That register's
+clock pin is written out as ``-reference_pin``, and the files need no helper script. The
+reference pin belongs to this layout, and the SDC must be written again whenever the block is
+routed again.
+
+Figures from the SRAM Liberty
+-----------------------------
+
+Every SRAM input comes from a register and every SRAM output goes into a register. No port arc
+of the models passes through an SRAM, and the SRAM's Liberty enters them only as the load of
+its clock pins on the clock tree. The kit's SRAM Liberty (revision 1.0.0) sets the block's
+internal read paths instead. Its clock-to-output of ``A_DOUT`` at the routed load is 5.25 ns at
+slow, 3.12 ns at typical and 1.92 ns at fast, which is 70% of the 7.5 ns ``clk`` period at the
+slow corner. If you time the block flat from the netlist and the SPEF, these figures come
+straight from that file.
+
+Checking the views
+------------------
+
+``make check-views`` fails when a view is missing or empty, when the LEF, a Liberty model or
+the pin list lacks a port of the netlist, when the slowest clock-to-output is not shortest at
+fast and longest at slow, when a connected driver has no parasitics in a SPEF, or when an SDC
+view names an object that the netlist does not have. ``make check-views-selftest`` shows it
+failing on a copy of the views whose LEF has lost the pin ``dwell_last``.
 
 Clocks and resets
 =================

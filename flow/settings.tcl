@@ -6,11 +6,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+# Standard-cell timing from the flow platform's copy, which sign-off reads
 set slow_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
 set fast_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set cell_gds $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set sram_gds $kit_dir/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
@@ -60,6 +61,8 @@ set sram_strap_pitch 20.0
 
 # Placement
 set place_density 0.60
+# Longest wire that one driver takes, in um
+set max_wire_length 400
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock tree, within the kit's fanout limit of 8
@@ -71,11 +74,15 @@ set cts_buffer_distance 100
 
 # Timing repair
 set hold_margin 0.1
+set eco_hold_margin 0.05
 set setup_repair_tns 100
 
 # Global route capacity kept free per layer
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
+
+# Extraction rules of the kit
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -72,6 +72,16 @@ tool's on extracted parasitics. Area is the placed standard-cell and macro area.
      - 0
      - 90,628
      - 1,780,438
+   * - place-4
+     - as place-3, slew limit, rebuffer chains removed, own tie cells
+     - detailed placement
+     - -0.310
+     - -3.55
+     - -0.43
+     - not routed
+     - not routed
+     - 88,550
+     - 1,691,224
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -85,3 +95,4 @@ Records
 - place-3: `place_third.rst`
 - mutant survivors: `mutants.rst`
 - signoff-1: `signoff_first.rst`
+- place-4: `place_fourth.rst`

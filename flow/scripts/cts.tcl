@@ -38,8 +38,22 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
+  -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
+
+# Drive each trunk from a strong buffer at its pin. The tree builder puts its
+# root at the middle of the sinks, so the port's own driver would otherwise
+# charge the whole trunk from the south edge.
+set block [ord::get_db_block]
+foreach clock {clk pclk} {
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {[ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
+  set y [expr {[ord::dbu_to_microns [$core yMin]] + 5.0}]
+  insert_buffer -buffer_cell $cts_root_buffer -net $clock -location [list $x $y] \
+    -buffer_name clock_pin_buffer_$clock -net_name ${clock}_trunk
+}
 
 # Legalize the tree buffers
 estimate_parasitics -placement
@@ -52,7 +66,9 @@ estimate_parasitics -placement
 puts "cts: before repair, setup [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/cts_hold_before_repair.txt
 
-# Repair setup on the worst endpoints, then hold at both corners with a margin
+# Repair slew on the moved nets, setup on the worst endpoints, then hold at
+# both corners with a margin
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 

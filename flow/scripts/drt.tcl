@@ -42,12 +42,6 @@ close $summary
 puts "drt: $violations violations after detailed route"
 check_antennas -report_file $reports/drt_antennas.txt
 
-# Fill the gaps in the rows with plain fill cells, because decap cells break M1.b
-filler_placement $fill_cells
-global_connect
-source $::env(FLOW_DIR)/scripts/check_supplies.tcl
-
-# Write the layout before any extraction, which drops the router's patches
-write_db $build/final.odb
-write_def $build/final.def
-puts "drt: final.odb and final.def written"
+# Write the routed layout for the timing ECO
+write_db $build/8_route.odb
+puts "drt: 8_route.odb written"

@@ -105,16 +105,68 @@ foreach port [$block getBTerms] {
 }
 verdict "TopMetal2 in the database" [expr {$drawn == 0}] "$drawn straps or pins on TopMetal2"
 
-# Clock insertion delay and skew by corner
+# Cell density in each channel between two facing SRAMs, where the capture
+# registers and hold cells of their pins must fit
+set channel_limit 0.85
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set channels {}
+foreach first $macros {
+  foreach second $macros {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] <= [$b xMin] && [$b xMin] - [$a xMax] <= 2 * $channel * $dbu &&
+        min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])} {
+      lappend channels [list "[$first getName] | [$second getName]" [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]]
+    }
+    if {[$a yMax] <= [$b yMin] && [$b yMin] - [$a yMax] <= 2 * $channel * $dbu &&
+        min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin])} {
+      lappend channels [list "[$first getName] | [$second getName]" [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]]
+    }
+  }
+}
+if {![llength $channels]} {
+  verdict "channel density" 0 "no channel found between the SRAMs"
+}
+foreach channel $channels {
+  lassign $channel names x0 y0 x1 y1
+  set filled 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_fill_} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set filled [expr {$filled + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set density [expr {$filled / (double($x1 - $x0) * ($y1 - $y0))}]
+  verdict "channel $names" [expr {$density <= $channel_limit}] \
+    "[format %.0f [expr {($x1 - $x0) / $dbu}]] x [format %.0f [expr {($y1 - $y0) / $dbu}]] um, cell density [format %.2f $density], limit $channel_limit"
+}
+
+# Clock insertion delay and skew by corner, on the extracted wires
 set clock_skew_limit 0.3
-estimate_parasitics -placement
+set spef $build/final.spef
+if {![file exists $spef]} {
+  error "measure: no extracted parasitics at $spef"
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
 write_clock_report $build/reports/final_clocks.txt measure
 set clocks [open $build/reports/final_clocks.txt]
 foreach line [split [read $clocks] "\n"] {
   if {[regexp {^(\S+) (\S+) insertion_min (\S+) insertion_max (\S+) skew (\S+)} $line -> corner clock shortest longest skew]} {
     verdict "clock $clock $corner" [expr {$skew <= $clock_skew_limit}] \
-      "insertion $shortest to $longest ns, skew $skew ns, limit $clock_skew_limit ns (estimated wires)"
+      "insertion $shortest to $longest ns, skew $skew ns, limit $clock_skew_limit ns"
   }
 }
 close $clocks

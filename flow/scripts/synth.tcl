@@ -55,7 +55,7 @@ yosys abc -liberty $cell_lib -D $period_ps {*}$dont_use_args \
 # Clean up and tie constants
 yosys splitnets
 yosys opt_clean -purge
-yosys hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+yosys hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 yosys check -assert -mapped
 
 # Write the netlist
