@@ -71,6 +71,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+# SRAM clocks lead the earliest register clock by this much, in ns
+set sram_clock_lead 0.5
 
 # Timing repair
 set hold_margin 0.1

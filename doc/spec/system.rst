@@ -115,6 +115,17 @@ asynchronously and released through a two-stage reset synchronizer. ``test_mode`
 synchronizers so that the tester controls the resets directly. What a reset of one domain alone
 does, and each reset's minimum length, are given in the section on registers and crossings.
 
+Clock trees
+-----------
+
+Each tree is driven from a strong buffer beside its south pin. Below the root, every unit's
+clock gate takes its own balanced subtree of ``sg13g2_buf_16`` cells, with at most eight loads
+on any buffer because of the kit's fanout limit. The SRAM clock pins are not balanced against
+the registers. Each is taken from its branch at the last point that arrives at least 0.5 ns
+before the earliest clk register, because an SRAM clocked with its registers has about 1 ns of
+input hold to repair and loses the same from its read path. The lead costs the SRAM inputs part
+of their setup margin, which exceeds 4 ns because every input comes from a register.
+
 Design for test
 ===============
 
@@ -198,7 +209,9 @@ fill 50% of it. Data flows west to east along the middle of the core.
      - south edge, in the gap between work2 and work3; the other south pins west of work2
 
 Macros keep a halo of at least 20 um, and channels between facing macros are at least 100 um
-(15 rows), which holds the capture registers within 300 um of every ``A_DOUT`` pin. A full-height
+(15 rows), which holds the capture registers within 300 um of every ``A_DOUT`` pin. Global
+placement keeps other logic out of the two channels, because cells there connect to cells north
+and south of the pair across the macros, where the router has almost no capacity. A full-height
 strip of one eleventh of the core width at the east edge is given up in the narrow revision, so
 no macro lies in it and no north or south pin is placed over it. The floorplan script finds every
 macro and port by query and places it from these figures, so a change of outline moves

@@ -1,7 +1,7 @@
 # Clock report
 
-# Write insertion delay and skew per clock and corner, and the worst slew on
-# any clock pin per corner, to a file and as progress lines
+# Write register insertion delay and skew per clock and corner, and the worst
+# slew on any clock pin per corner, to a file and as progress lines
 proc write_clock_report {file stage} {
   set report [open $file w]
 
@@ -15,23 +15,42 @@ proc write_clock_report {file stage} {
   }
   close $sdc
   set over 0
+
+  # Sort the register clock pins by clock. The SRAM clock pins are left out,
+  # because they are tapped early on purpose.
+  set registers [dict create clk {} pclk {}]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![sta::is_clock $pin] || ![string match sg13g2_sdf* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set clock [get_full_name [get_property $pin clocks]]
+    if {[dict exists $registers $clock]} {
+      dict lappend registers $clock $pin
+    }
+  }
+
+  # Read the register arrivals at the slow corner. The pin property gives the
+  # latest arrival over the loaded corners, and the fast corner's is not read.
+  foreach clock {clk pclk} {
+    if {![llength [dict get $registers $clock]]} {
+      error "$stage: no register clocked by $clock"
+    }
+    set shortest 1e9
+    set longest -1e9
+    foreach pin [dict get $registers $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      set shortest [expr {min($shortest, $arrival)}]
+      set longest [expr {max($longest, $arrival)}]
+    }
+    set skew [format %.3f [expr {$longest - $shortest}]]
+    set shortest [format %.3f $shortest]
+    set longest [format %.3f $longest]
+    puts $report "slow $clock insertion_min $shortest insertion_max $longest skew $skew"
+    puts "$stage: slow $clock register insertion $shortest to $longest ns, skew $skew ns"
+  }
+
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    foreach clock {clk pclk} {
-      with_output_to_variable text "report_clock_latency -clocks $clock -scenes $corner -digits 3"
-      set section [lindex [split [string map {"fall -> fall" \x01} $text] \x01] 0]
-      set shortest ""
-      set skew ""
-      foreach line [split $section "\n"] {
-        regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $line -> shortest longest
-        regexp {^\s*(-?[\d.]+) skew$} $line -> skew
-      }
-      if {$shortest eq "" || $skew eq ""} {
-        error "$stage: no latency of $clock at the $corner corner"
-      }
-      puts $report "$corner $clock insertion_min $shortest insertion_max $longest skew $skew"
-      puts "$stage: $corner $clock insertion $shortest to $longest ns, skew $skew ns"
-    }
 
     # Find the worst slew on the clock network
     set worst 0.0

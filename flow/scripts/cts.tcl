@@ -59,17 +59,30 @@ foreach clock {clk pclk} {
 estimate_parasitics -placement
 detailed_placement
 
-# Count port budgets from the built tree
+# Clock the SRAMs ahead of their registers
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/constraints.tcl
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/scripts/sram_clock.tcl
+tap_sram_clocks $sram_clock_lead
+detailed_placement
+
+# Count port budgets from the built tree
 source $::env(FLOW_DIR)/scripts/constraints.tcl
 estimate_parasitics -placement
 puts "cts: before repair, setup [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/cts_hold_before_repair.txt
 
-# Repair slew on the moved nets, setup on the worst endpoints, then hold at
-# both corners with a margin
+# Repair slew on the moved nets, setup on the worst endpoints by sizing, then
+# hold at both corners with a margin. Setup repair with buffering strings
+# chains of single-load buffers here as at placement.
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
+repair_timing -setup -repair_tns $setup_repair_tns -skip_buffering -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair setup once more, because hold buffers hung on the nets of long
+# paths load their drivers, and take back any hold that this costs
+repair_timing -setup -repair_tns $setup_repair_tns -skip_buffering -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the repair and connect its supplies

@@ -41,111 +41,120 @@ report_corners $reports/eco_before_timing.txt "before"
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_hold_before.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_setup_before.txt
 
-# Note every cell's master and place, and every net's pins, before the edits
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Repair only where the extracted wires show a miss. The ECO route runs
+# global routing over the whole block again, which on the signoff-1 layout
+# had not ended after 50 minutes.
+set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
+  puts "eco: no setup or hold miss, the routed layout is kept"
+} else {
+  # Note every cell's master and place, and every net's pins, before the edits
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
   }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins_before [$net getName] [net_pins $net]
   }
-  dict set pins_before [$net getName] [net_pins $net]
-}
 
-# Repair slew, then setup and hold on the extracted wires
-global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin
+  # Repair setup by sizing, then hold, on the extracted wires. Global
+  # routing before this stage has left little room, so the ECO stays small.
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_last_gasp
+  repair_timing -hold -hold_margin $eco_hold_margin
 
-# Move only new and resized cells when legalizing. Cells in the landing
-# fence stay free, because the fence is full and a resized flop there can
-# only find room by pushing its neighbours.
-set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: $resized cells new or resized"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend moved $inst
-  }
-}
-puts "eco: [llength $moved] cells new, resized or moved"
-check_placement -verbose
-global_connect
-source $::env(FLOW_DIR)/scripts/check_supplies.tcl
-
-# Rip up every net whose pins changed or moved, and route the changes
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Move only new and resized cells when legalizing. Cells in the landing
+  # fence stay free, because the fence is full and a resized flop there can
+  # only find room by pushing its neighbours.
+  set resized 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  puts "eco: $resized cells new or resized"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-set_routing_layers -signal Metal1-$max_signal_layer
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-
-# Count the router's violations
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc [open $reports/eco_drc.rpt]
-  foreach line [split [read $drc] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr violations
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend moved $inst
     }
   }
-  close $drc
+  puts "eco: [llength $moved] cells new, resized or moved"
+  check_placement -verbose
+  global_connect
+  source $::env(FLOW_DIR)/scripts/check_supplies.tcl
+
+  # Rip up every net whose pins changed or moved, and route the changes
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  set_routing_layers -signal Metal1-$max_signal_layer
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+  # Count the router's violations
+  set violations 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set drc [open $reports/eco_drc.rpt]
+    foreach line [split [read $drc] "\n"] {
+      if {[string match "violation type*" $line]} {
+        incr violations
+      }
+    }
+    close $drc
+  }
+  set summary [open $reports/drt_summary.txt w]
+  puts $summary "router_violations $violations"
+  close $summary
+  puts "eco: $violations violations after the ECO route"
+  check_antennas -report_file $reports/eco_antennas.txt
 }
-set summary [open $reports/drt_summary.txt w]
-puts $summary "router_violations $violations"
-close $summary
-puts "eco: $violations violations after the ECO route"
-check_antennas -report_file $reports/eco_antennas.txt
 
 # Fill the gaps in the rows with plain fill cells, because decap cells break M1.b
 filler_placement $fill_cells

@@ -65,10 +65,23 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 
+# Repair slew, setup and hold on the global routes, then route again. The
+# incremental mode stopped in its first repair move with GRT-0228 (an edge
+# usage of 65,526), so the second route is a full one.
+estimate_parasitics -global_routing
+puts "grt: before repair, setup [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -repair_tns $setup_repair_tns -skip_buffering -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+
 # Repair antennas by the technology rules
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
 check_placement -verbose
 global_connect
+source $::env(FLOW_DIR)/scripts/check_supplies.tcl
 check_antennas -report_file $reports/grt_antennas.txt
 
 # Report timing by corner on the routed estimate

@@ -18,6 +18,32 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use
 
+# Keep the logic out of the channels between facing SRAMs while placing
+# globally. Logic there joins cells north and south of the pair across
+# the macros, where global routing has no room. Legalization and repair
+# may still put capture registers and hold cells into them.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach lower $macros {
+  foreach upper $macros {
+    set a [$lower getBBox]
+    set b [$upper getBBox]
+    if {[$a yMax] < [$b yMin] && [$b yMin] - [$a yMax] <= 2 * $channel * $dbu &&
+        [$a xMin] == [$b xMin] && [$a xMax] == [$b xMax]} {
+      set region [list [expr {double([$a xMin]) / $dbu}] [expr {double([$a yMax]) / $dbu}] \
+        [expr {double([$a xMax]) / $dbu}] [expr {double([$b yMin]) / $dbu}]]
+      create_blockage -region $region -soft
+      puts "place: channel between [$lower getName] and [$upper getName] kept free while placing"
+    }
+  }
+}
+
 # Place globally
 global_placement -density $place_density -timing_driven -skip_io
 
