@@ -98,7 +98,7 @@ clock tree against those figures. The port budgets under Port timing count from 
 arrival at the block's registers, and the large hold values at the pins below assume that
 balance.
 
-.. list-table:: Port timing in the models of the current layout (ns)
+.. list-table:: Port timing in the models written from the signoff-1 layout (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 

@@ -5,8 +5,8 @@ Runs
 One row for each run of the flow that decided something. Slack figures are at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.225 ns setup uncertainty, from the placement stage's own
 report (``reports/place_timing.txt``), with parasitics estimated from placement. Hold is reported
-before the clock tree, with ideal clocks, except for signoff-1, whose figures are the sign-off
-tool's on extracted parasitics. Area is the placed standard-cell and macro area.
+before the clock tree, with ideal clocks. The figures of cts-5 are the clock-tree stage's, with
+propagated clocks, and those of the signoff runs are the sign-off tool's on extracted parasitics. Area is the placed standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,26 @@ tool's on extracted parasitics. Area is the placed standard-cell and macro area.
      - not routed
      - 88,550
      - 1,691,224
+   * - place-5
+     - as place-4, soft blockages over the SRAM channels
+     - global route, no overflow
+     - +0.011
+     - 0.00
+     - -0.35
+     - 0
+     - not routed
+     - 88,579
+     - 1,690,477
+   * - cts-5
+     - place-5, SRAM clocks tapped early, sizing repair after the tree
+     - clock tree
+     - -0.004
+     - -0.006
+     - 0.099 (fast)
+     - not routed
+     - not routed
+     - not read
+     - not read
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -96,3 +116,4 @@ Records
 - mutant survivors: `mutants.rst`
 - signoff-1: `signoff_first.rst`
 - place-4: `place_fourth.rst`
+- place-5, cts-5: `route_second.rst`
