@@ -110,11 +110,11 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb $(HASH)/route.sha1
 
 # Repair timing on the extracted wires, fill, and write the final database and DEF
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb $(HASH)/eco.sha1
-	EXTRACT_ODB=$(BUILD_DIR)/8_route.odb EXTRACT_SPEF=$(BUILD_DIR)/8_route.spef \
+	EXTRACT_ODB=$(BUILD_DIR)/8_route.odb EXTRACT_STEM=$(BUILD_DIR)/8_route \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/9_extract_route.log | $(call show,extract)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log | $(call show,eco)
 	$(call check_matches,$(LOGS)/9_eco.log)
-	EXTRACT_ODB=$(BUILD_DIR)/final.odb EXTRACT_SPEF=$(BUILD_DIR)/final.spef \
+	EXTRACT_ODB=$(BUILD_DIR)/final.odb EXTRACT_STEM=$(BUILD_DIR)/final \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/9_extract_final.log | $(call show,extract)
 	$(OPENROAD) flow/scripts/final_timing.tcl 2>&1 | tee $(LOGS)/9_final_timing.log | $(call show,final)
 

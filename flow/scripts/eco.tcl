@@ -20,8 +20,8 @@ set block [ord::get_db_block]
 remove_fillers
 
 # Annotate both corners with the routed wires, extracted beforehand
-read_spef -corner slow $build/8_route.spef
-read_spef -corner fast $build/8_route.spef
+read_spef -corner slow $build/8_route_slow.spef
+read_spef -corner fast $build/8_route_fast.spef
 
 # Report timing by corner with a stage label
 proc report_corners {file label} {
@@ -46,8 +46,11 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 # had not ended after 50 minutes.
 set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
-  puts "eco: no setup or hold miss, the routed layout is kept"
+with_output_to_variable checks "report_check_types -max_slew -max_capacitance -max_fanout -violators"
+set electrical [regexp -all {\(VIOLATED\)} $checks]
+puts "eco: before, $electrical slew, capacitance and fanout violations"
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
+  puts "eco: no timing or electrical miss, the routed layout is kept"
 } else {
   # Note every cell's master and place, and every net's pins, before the edits
   set masters [dict create]
@@ -72,9 +75,11 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 
-  # Repair setup by sizing, then hold, on the extracted wires. Global
-  # routing before this stage has left little room, so the ECO stays small.
+  # Repair slew, capacitance and fanout, then setup by sizing and hold, on
+  # the extracted wires. The SRAM outputs whose capture registers were
+  # placed outside the channels get a buffer here.
   global_route -start_incremental
+  repair_design -max_wire_length $max_wire_length
   repair_timing -setup -repair_tns 100 -skip_buffering -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
 

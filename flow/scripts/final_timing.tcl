@@ -10,8 +10,8 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $build/final.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+read_spef -corner slow $build/final_slow.spef
+read_spef -corner fast $build/final_fast.spef
 
 # Report timing by corner
 set timing [open $reports/final_timing.txt w]

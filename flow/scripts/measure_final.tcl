@@ -154,12 +154,13 @@ foreach channel $channels {
 
 # Clock insertion delay and skew by corner, on the extracted wires
 set clock_skew_limit 0.3
-set spef $build/final.spef
-if {![file exists $spef]} {
-  error "measure: no extracted parasitics at $spef"
+foreach corner {slow fast} {
+  set spef $build/final_$corner.spef
+  if {![file exists $spef]} {
+    error "measure: no extracted parasitics at $spef"
+  }
+  read_spef -corner $corner $spef
 }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
 write_clock_report $build/reports/final_clocks.txt measure
 set clocks [open $build/reports/final_clocks.txt]
