@@ -51,7 +51,7 @@ reason = "each reset is asserted asynchronously and released through its two-sta
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.error_count[3]"]
+from = ["u_regs.coefficient[27].value[10]"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the last flop of the pclk scan chain drives scan_out[7], which the tester reads only in shift mode"
