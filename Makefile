@@ -7,14 +7,24 @@ SHELL := /bin/bash
 DESIGN := fonyod_mep
 DESIGN_JSON ?= design.json
 THREADS ?= 4
-BUILD_DIR ?= build/$(DESIGN)
+# Outline revision, each in its own build folder
+REVISION ?= base
+BASE_BUILD_DIR ?= build/$(DESIGN)
+NARROW_BUILD_DIR ?= build/$(DESIGN)_narrow
+ifeq ($(REVISION),base)
+BUILD_DIR ?= $(BASE_BUILD_DIR)
+else ifeq ($(REVISION),narrow)
+BUILD_DIR ?= $(NARROW_BUILD_DIR)
+else
+$(error REVISION is base or narrow, not $(REVISION))
+endif
 FLOW_SDC ?= constraints/func.sdc
 
 LOGS := $(BUILD_DIR)/logs
 HASH := $(BUILD_DIR)/hash
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 
-export BUILD_DIR THREADS FLOW_SDC
+export BUILD_DIR THREADS FLOW_SDC REVISION
 export FLOW_DIR := $(CURDIR)/flow
 export RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
@@ -129,6 +139,10 @@ check-floorplan: $(BUILD_DIR)/5_place.odb
 
 # Show the check failing on each deliberately damaged floorplan
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+# The narrow revision has no strip to damage, and cases of its own
+ifeq ($(REVISION),narrow)
+FLOORPLAN_CASES := $(filter-out %_in_strip.tcl,$(FLOORPLAN_CASES)) $(wildcard tests/cases/narrow_*.tcl)
+endif
 
 check-floorplan-selftest: $(BUILD_DIR)/5_place.odb
 	@mkdir -p $(BUILD_DIR)/selftest
@@ -178,6 +192,38 @@ own-checks-selftest: $(BUILD_DIR)/final.gds
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Pin lists of both revisions from one stage's databases, and their comparison
+PINS_STAGE ?= 2_floorplan
+pin_list = $(1)/pins/$(PINS_STAGE)/$(DESIGN)_pins.csv
+BASE_PINS := $(call pin_list,$(BASE_BUILD_DIR))
+NARROW_PINS := $(call pin_list,$(NARROW_BUILD_DIR))
+
+.PHONY: compare-pins compare-pins-selftest
+
+$(BASE_PINS) $(NARROW_PINS): %/pins/$(PINS_STAGE)/$(DESIGN)_pins.csv: %/$(PINS_STAGE).odb flow/scripts/view_pins.tcl
+	@mkdir -p $(@D) $*/logs
+	VIEWS_DB=$< VIEWS_DIR=$(@D) $(OPENROAD) flow/scripts/view_pins.tcl 2>&1 | tee $*/logs/pins_$(PINS_STAGE).log | $(call show,pins)
+
+compare-pins: $(BASE_PINS) $(NARROW_PINS)
+	python3 flow/scripts/compare_pins.py $(BASE_PINS) $(NARROW_PINS)
+
+# Show the comparison failing on a narrow list with one north pin moved by a
+# Metal2 track, and on one with the two lowest east pins swapped
+PINS_DAMAGED := $(NARROW_BUILD_DIR)/selftest/pins
+
+compare-pins-selftest: $(BASE_PINS) $(NARROW_PINS)
+	@mkdir -p $(PINS_DAMAGED)
+	awk -F, -v OFS=, '$$3 == "north" && !moved { $$5 = sprintf("%.4f", $$5 + 0.48); moved = 1 } { print }' \
+	  $(NARROW_PINS) > $(PINS_DAMAGED)/north_moved.csv
+	! python3 flow/scripts/compare_pins.py $(BASE_PINS) $(PINS_DAMAGED)/north_moved.csv > $(PINS_DAMAGED)/north_moved.log
+	grep '^FAIL north pins:' $(PINS_DAMAGED)/north_moved.log
+	awk -F, '$$3 == "east" && !seen { seen = 1; name = $$1; rest = substr($$0, length($$1) + 1); next } \
+	  $$3 == "east" && seen == 1 { seen = 2; print $$1 rest; print name substr($$0, length($$1) + 1); next } { print }' \
+	  $(NARROW_PINS) > $(PINS_DAMAGED)/east_swapped.csv
+	! python3 flow/scripts/compare_pins.py $(BASE_PINS) $(PINS_DAMAGED)/east_swapped.csv > $(PINS_DAMAGED)/east_swapped.log
+	grep '^FAIL east order:' $(PINS_DAMAGED)/east_swapped.log
+	@echo "selftest: compare-pins fails on a moved north pin and on swapped east pins"
 
 # Sign-off command and its configuration
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

@@ -30,6 +30,12 @@ proc verdict {name ok detail} {
   }
 }
 
+# Outline revision
+set recorded [odb::dbStringProperty_find $block revision]
+set recorded_revision [expr {$recorded eq "NULL" ? "none" : [$recorded getValue]}]
+verdict "outline revision" [expr {$recorded_revision eq $revision}] \
+  "checked as $revision, floorplanned as $recorded_revision"
+
 # Outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -41,11 +47,27 @@ set core_x1 [expr {[$core xMax] / $dbu}]
 set core_y1 [expr {[$core yMax] / $dbu}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set aspect [expr {$die_width / $die_height}]
-verdict "die aspect" [expr {abs($aspect / $aspect_ratio - 1.0) <= 0.01}] \
-  "[format %.1f $die_width] x [format %.1f $die_height] um, ratio [format %.4f $aspect], target $aspect_ratio +-1%"
+if {$revision eq "base"} {
+  verdict "die aspect" [expr {abs($aspect / $aspect_ratio - 1.0) <= 0.01}] \
+    "[format %.1f $die_width] x [format %.1f $die_height] um, ratio [format %.4f $aspect], target $aspect_ratio +-1%"
+} else {
+  puts "check: die [format %.1f $die_width] x [format %.1f $die_height] um, ratio [format %.4f $aspect], not checked in the narrow revision"
+}
 set margins [list $core_x0 $core_y0 [expr {$die_width - $core_x1}] [expr {$die_height - $core_y1}]]
 set margin_spread [expr {[tcl::mathfunc::max {*}$margins] - [tcl::mathfunc::min {*}$margins]}]
 verdict "ring margin" [expr {$margin_spread < 0.01}] "[lmap m $margins {format %.2f $m}] um"
+
+# Strip of one eleventh of the base core width, rounded up to whole sites
+set recorded [odb::dbDoubleProperty_find $block strip_width]
+if {$recorded eq "NULL"} {
+  verdict "strip width" 0 "the floorplan recorded no strip width"
+} else {
+  set strip_width [$recorded getValue]
+  set base_core_width [expr {$core_x1 - $core_x0 + ($revision eq "narrow" ? $strip_width : 0.0)}]
+  set expected [expr {ceil($base_core_width * $strip_fraction / 0.48 - 1e-6) * 0.48}]
+  verdict "strip width" [expr {abs($strip_width - $expected) < 0.001}] \
+    "[format %.2f $strip_width] um [expr {$revision eq "narrow" ? "cut" : "kept free"}], base core [format %.2f $base_core_width] um wide needs [format %.2f $expected]"
+}
 
 # Starting utilization from the synthesized netlist
 set cell_area [odb::dbDoubleProperty_find $block synth_cell_area]
@@ -53,9 +75,10 @@ set macro_area [odb::dbDoubleProperty_find $block synth_macro_area]
 if {$cell_area eq "NULL" || $macro_area eq "NULL"} {
   verdict utilization 0 "the floorplan recorded no synthesized area"
 } else {
+  set target [expr {100.0 * ($revision eq "narrow" ? $narrow_utilization : $utilization)}]
   set start [expr {100.0 * ([$cell_area getValue] + [$macro_area getValue]) / $core_area}]
-  verdict utilization [expr {abs($start - 100.0 * $utilization) <= 2.0}] \
-    "[format %.1f $start]% at the floorplan, target [expr {100.0 * $utilization}] +-2"
+  verdict utilization [expr {abs($start - $target) <= 2.0}] \
+    "[format %.1f $start]% at the floorplan, target [format %.0f $target] +-2"
 }
 set placed 0.0
 foreach inst [$block getInsts] {
@@ -173,26 +196,30 @@ dict for {name inst} $macros {
 }
 verdict "macro halo" [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
 
-# East strip
-set strip_x [expr {$core_x1 - ($core_x1 - $core_x0) * $strip_fraction}]
-set in_strip {}
-dict for {name inst} $macros {
-  if {[[$inst getBBox] xMax] / $dbu > $strip_x} {
-    lappend in_strip $name
+# East strip, which the narrow revision no longer has
+if {$revision eq "base"} {
+  set strip_x [expr {$core_x1 - ceil(($core_x1 - $core_x0) * $strip_fraction / 0.48 - 1e-6) * 0.48}]
+  set in_strip {}
+  dict for {name inst} $macros {
+    if {[[$inst getBBox] xMax] / $dbu > $strip_x} {
+      lappend in_strip $name
+    }
   }
-}
-foreach port [$block getBTerms] {
-  foreach pin [$port getBPins] {
-    foreach shape [$pin getBoxes] {
-      set on_top_or_bottom [expr {[$shape yMin] == [$die yMin] || [$shape yMax] == [$die yMax]}]
-      if {$on_top_or_bottom && [$shape xMax] / $dbu > $strip_x} {
-        lappend in_strip [$port getName]
+  foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach shape [$pin getBoxes] {
+        set on_top_or_bottom [expr {[$shape yMin] == [$die yMin] || [$shape yMax] == [$die yMax]}]
+        if {$on_top_or_bottom && [$shape xMax] / $dbu > $strip_x} {
+          lappend in_strip [$port getName]
+        }
       }
     }
   }
+  verdict "east strip" [expr {![llength $in_strip]}] \
+    "x > [format %.2f $strip_x] um [expr {[llength $in_strip] ? "holds [lsort -unique $in_strip]" : "is free"}]"
+} else {
+  puts "check: no east strip in the narrow revision"
 }
-verdict "east strip" [expr {![llength $in_strip]}] \
-  "x > [format %.1f $strip_x] um [expr {[llength $in_strip] ? "holds [lsort -unique $in_strip]" : "is free"}]"
 
 # Pin sides
 set misplaced {}

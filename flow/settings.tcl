@@ -19,11 +19,17 @@ set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set site CoreSite
 
 # Floorplan outline
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+if {$revision ni {base narrow}} {
+  error "settings: revision $revision is neither base nor narrow"
+}
 set utilization 0.50
 set aspect_ratio 1.3
 # A multiple of both the site width and the row height
 set ring_margin 30.24
+# The narrow revision gives up this share of the base core width, in whole sites
 set strip_fraction [expr {1.0 / 11.0}]
+set narrow_utilization 0.55
 
 # Macro placement
 set macro_halo 20.0

@@ -235,5 +235,50 @@ Narrow revision
 The product generator takes the east strip in the next stepping. The narrow revision keeps the
 frozen RTL and netlist logic, and only sizing, buffering and the clock tree may change. Its die
 and core are one eleventh of the base core width narrower, so the same cells and macros fill 55%
-of the core. West, north and south pins keep their base coordinates, and the east pins move west
-with the edge in the same order and at the same pitch.
+of the core, and the die is no longer 1.3 times as wide as tall. West, north and south pins and
+every macro keep their base coordinates, and the east pins move west with the edge in the same
+order and at the same pitch.
+
+Both outlines come from one derivation in the floorplan script. The base core is sized from the
+synthesized area first, and the narrow revision then loses the strip on its east side, so the two
+agree to the database unit. The strip is rounded up to whole sites (0.48 um), which keeps the
+rows whole and gives the product generator at least its eleventh. The figures below were
+measured on the floorplans of the current netlist, with 1,038,118 um2 of standard cells and
+395,908 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Narrow
+   * - die
+     - 2000.64 x 1538.46 um
+     - 1824.00 x 1538.46 um
+   * - core
+     - 1940.16 x 1477.98 um
+     - 1763.52 x 1477.98 um
+   * - die aspect
+     - 1.300
+     - 1.186
+   * - utilization at the floorplan
+     - 50.0%
+     - 55.0%
+   * - east strip (368 sites)
+     - 176.64 um from x = 1793.76 um, kept free
+     - cut
+   * - east pin centres
+     - x = 2000.49 um
+     - x = 1823.85 um, 176.64 um west
+
+You build the narrow revision by adding ``REVISION=narrow`` to any stage target, for example
+``make place REVISION=narrow``, and its files go to ``build/fonyod_mep_narrow``. The floorplan
+check then takes 55% as its utilization target, leaves the aspect unchecked and has no strip to
+keep free. Global placement raises its target density from 0.60 to 0.64, the least that the
+narrow core can hold.
+
+``make compare-pins`` writes the pin lists of both revisions from their floorplan databases and
+fails unless the pin sets are equal, every west, north and south pin keeps its layer and
+coordinates, and every east pin keeps its layer and height on the narrow east edge, in the base
+order and pitch. Set ``PINS_STAGE=final`` to compare the routed databases instead.

@@ -33,9 +33,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization and the die for its aspect ratio.
-# The die is 1.3 times as wide as tall and the core is the die less the ring
-# margin on every side, so solve (1.3 H - 2m)(H - 2m) = core area for H.
+# Size the base core for the target utilization and the die for its aspect
+# ratio. The die is 1.3 times as wide as tall and the core is the die less
+# the ring margin on every side, so solve (1.3 H - 2m)(H - 2m) = core area
+# for H.
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set m $ring_margin
 set a $aspect_ratio
@@ -44,10 +45,21 @@ set c [expr {4.0 * $m * $m - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_width [expr {round(($a * $die_height - 2.0 * $m) / 0.48) * 0.48}]
 set core_height [expr {round(($die_height - 2.0 * $m) / 3.78) * 3.78}]
+puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
+
+# Size the east strip from the base core. Round it up to whole sites, so
+# that the product generator gets at least one eleventh and rows stay whole.
+set strip_width [expr {ceil($core_width * $strip_fraction / 0.48 - 1e-6) * 0.48}]
+set strip_x [expr {$m + $core_width - $strip_width}]
+puts "floorplan: base core [format %.2f $core_width] um wide, east strip [format %.2f $strip_width] um from x [format %.2f $strip_x]"
+
+# Cut the strip from the east side of the narrow revision
+if {$revision eq "narrow"} {
+  set core_width [expr {$core_width - $strip_width}]
+}
 set die_width [expr {$core_width + 2.0 * $m}]
 set die_height [expr {$core_height + 2.0 * $m}]
-puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
-puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um"
+puts "floorplan: $revision revision, die [format %.2f $die_width] x [format %.2f $die_height] um"
 
 # Create the rows
 initialize_floorplan \
@@ -71,13 +83,14 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
-set strip_x [expr {$core_x1 - $core_width * $strip_fraction}]
-puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, east strip from x [format %.2f $strip_x]"
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um"
 
 # Keep figures for the checks
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 odb::dbDoubleProperty_create $block synth_macro_area $macro_area
 odb::dbDoubleProperty_create $block strip_x $strip_x
+odb::dbDoubleProperty_create $block strip_width $strip_width
+odb::dbStringProperty_create $block revision $revision
 
 # Find the SRAMs by their instance names
 set srams {}

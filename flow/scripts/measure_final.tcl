@@ -63,7 +63,12 @@ if {$cell_area eq "NULL" || $macro_area eq "NULL"} {
 }
 
 # East strip free of macros and of north and south pins
-set strip_x [expr {([$core xMax] - [$core dx] * $strip_fraction) / $dbu}]
+set strip_property [odb::dbDoubleProperty_find $block strip_x]
+if {$strip_property eq "NULL"} {
+  set strip_x [expr {([$core xMax] - [$core dx] * $strip_fraction) / $dbu}]
+} else {
+  set strip_x [$strip_property getValue]
+}
 set in_strip {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMax] / $dbu > $strip_x} {

@@ -1,0 +1,63 @@
+# Sign-off configuration of the narrow outline
+include = "signoff/fonyod_mep_narrow.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/fonyod_mep_narrow/synth.v"
+odb = "build/fonyod_mep_narrow/final.odb"
+gds = "build/fonyod_mep_narrow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Functional mode and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["settings_request", "settings_acknowledge", "status_request", "status_acknowledge"]
+reason = "request and acknowledge levels of the two four-phase handshakes, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["settings_data", "settings_index", "settings_start", "settings_end"]
+reason = "held settings word, loaded only while request and acknowledge are low and taken by the clk side on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_gate_count", "status_error_count", "status_framing_error", "status_ingest_idle", "status_settings_valid"]
+reason = "held status word, loaded only while request and acknowledge are low and taken by the pclk side on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.error_count[3]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of the pclk scan chain drives scan_out[7], which the tester reads only in shift mode"
+
+# Read data above the widest register
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "every register is at most 16 bits wide, so the upper half of the read data is always 0"
