@@ -76,10 +76,10 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
   }
 
   # Repair slew, capacitance and fanout, then setup by sizing and hold, on
-  # the extracted wires. The SRAM outputs whose capture registers were
-  # placed outside the channels get a buffer here.
+  # the extracted wires. Without a wire length limit here, because on the
+  # routed wires that limit put weak buffers into long paths and cost 0.4 ns.
   global_route -start_incremental
-  repair_design -max_wire_length $max_wire_length
+  repair_design
   repair_timing -setup -repair_tns 100 -skip_buffering -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
 
