@@ -162,7 +162,7 @@ ci-flow: check-floorplan check-floorplan-selftest
 # Own checks on the final layout and the RTL, beside the sign-off command
 REPORTS := $(BUILD_DIR)/reports
 
-.PHONY: scan-shift reset-x measure-final own-checks own-checks-selftest
+.PHONY: scan-shift reset-x measure-final gds-top-metal own-checks own-checks-selftest
 
 scan-shift: $(BUILD_DIR)/final.odb
 	flow/scripts/scan_shift_sim $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_shift $(REPORTS)/scan_shift.txt
@@ -172,9 +172,13 @@ reset-x:
 
 measure-final: $(BUILD_DIR)/final.gds
 	$(OPENROAD) flow/scripts/measure_final.tcl 2>&1 | tee $(LOGS)/measure_final.log | $(call show,PASS [^:]*|FAIL [^:]*|measure)
+
+# Read TopMetal2 in the GDS apart from the database measurements, so that a
+# failure there cannot leave this check unrun
+gds-top-metal: $(BUILD_DIR)/final.gds
 	klayout -zz -rd gds_file=$(BUILD_DIR)/final.gds -rd report_file=$(REPORTS)/final_gds.txt -r flow/scripts/gds_top_metal.py
 
-own-checks: scan-shift reset-x measure-final
+own-checks: scan-shift reset-x measure-final gds-top-metal
 
 # Show each own check failing on a damaged input
 own-checks-selftest: $(BUILD_DIR)/final.gds
