@@ -102,6 +102,16 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - not routed
      - not read
      - not read
+   * - signoff-2
+     - as place-5 and cts-5, release run from a clean clone of f1b79a5
+     - GDS and full sign-off
+     - -0.276
+     - -1.95
+     - +0.049
+     - none at global route
+     - 0
+     - 94,837
+     - 1,846,410
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -110,6 +120,10 @@ and a largest latency of 634 cycles there, 710 over all runs.
 Records
 =======
 
+``signoff.csv`` holds the main figures of the last release run, written by ``signoff run
+--record`` (``make signoff SIGNOFF_FLAGS=--record``) and not edited by hand.
+
+
 - place-1 and place-2: `place_first.rst`
 - FIT_LANES study: `fit_lanes.rst`
 - place-3: `place_third.rst`
@@ -117,3 +131,4 @@ Records
 - signoff-1: `signoff_first.rst`
 - place-4: `place_fourth.rst`
 - place-5, cts-5: `route_second.rst`
+- signoff-2: `signoff_second.rst`

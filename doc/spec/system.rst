@@ -123,8 +123,8 @@ clock gate takes its own balanced subtree of ``sg13g2_buf_16`` cells, with at mo
 on any buffer because of the kit's fanout limit. The SRAM clock pins are not balanced against
 the registers. Each is taken from its branch at the last point that arrives at least 0.5 ns
 before the earliest clk register, because an SRAM clocked with its registers has about 1 ns of
-input hold to repair and loses the same from its read path. The lead costs the SRAM inputs part
-of their setup margin, which exceeds 4 ns because every input comes from a register.
+input hold to repair and loses the same from its read path. The lead costs the SRAM inputs the same
+amount of setup margin, which they can spare because every input comes from a register.
 
 Design for test
 ===============

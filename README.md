@@ -9,37 +9,49 @@ IHP SG13G2 at 133 MHz, with eight 256x32 single-port SRAMs.
 
 ![Routed layout](runs/route.png)
 
-*Routed layout of run signoff-1 (runs/runs.rst): working banks along the north and south edges,
+*Routed layout of run signoff-2 (runs/runs.rst): working banks along the north and south edges,
 the dwell pair at the west, the spectrum pair at the east, and the east strip free of macros.*
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | -4.63 ns signed off (-1.07 ns at placement, goal there -0.375 ns) | signoff-1, place-3 |
-| Moments bit-exact to the reference model | every gate | every gate of 11 of 11 runs | bench-1 |
-| Throughput (bench_cycles_per_gate) | at most 532 cycles | 389 | bench-1 |
-| Latency (bench_max_latency_cycles) | at most 800 cycles | 634 in the workload, 710 over all runs | bench-1 |
-| Cells (first synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,275 (75,187 at the first synthesis) | place-3 |
-| Die aspect | 1.3 : 1 | 1.3005 (1995.84 x 1534.68 um) | place-3 |
-| Starting utilization | 50% | 50.0% | place-3 |
-| Hold, every mode and corner | slack >= 0 | -0.17 ns func, -0.56 ns shift | signoff-1 |
-| Static IR drop | at most 3% per rail | 0.33% (3.9 mV) | signoff-1 |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | signoff-1 |
-| Power on the sustained workload | | 68.0 mW | signoff-1 |
-| Clock skew | | 0.96 ns (clk, slow), over the flow's 0.3 ns target | signoff-1 |
+| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | -0.276 ns on 19 of 17,715 endpoints (+0.011 ns at placement, goal there -0.375 ns) | signoff-2, place-5 |
+| Hold, every mode and corner | slack >= 0 | +0.049 ns (fast corner) | signoff-2 |
+| Moments bit-exact to the reference model | every gate | every gate of 11 of 11 runs, on RTL and both netlists | signoff-2 |
+| Throughput (bench_cycles_per_gate) | at most 532 cycles | 389 | signoff-2 |
+| Latency (bench_max_latency_cycles) | at most 800 cycles | 634 in the workload, 710 over all runs | signoff-2 |
+| Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,275 (75,187 at the first synthesis) | signoff-2 |
+| Die aspect | 1.3 : 1 | 1.3004 (2000.64 x 1538.46 um) | signoff-2 |
+| Utilization | 50% at the start | 50.0% at the floorplan, 64.4% routed | signoff-2 |
+| Clock-pin slew at typical | at most 150 ps | 187 ps on 2 of 8,692 pins | signoff-2 |
+| Slew, load and fanout | the kit's limits | SRAM A_DIN slew up to 0.89 ns (0.595), A_DOUT load up to 98 fF (64) | signoff-2 |
+| Static IR drop | at most 3% per rail | 0.56% (6.8 mV) | signoff-2 |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | signoff-2 |
+| Power on the sustained workload | | 65.8 mW | signoff-2 |
+| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.498 ns, pclk 0.039 ns (slow corner) | signoff-2 |
 
-The design is not signed off. The first release run (`make signoff` from a clean clone, run
-signoff-1, runs/signoff_first.rst) built the GDS and passed the bench, gate-level simulation,
-equivalence, crossings, DRC, LVS, antennas, IR drop and power, but setup, hold, clock-pin slew
-and electrical limits are open, and signoff/pending lists each with its figure. The cell count is
-2.3 times the planned 32,000, because the fit and the lag-1 products are kept at full width
-(runs/fit_lanes.rst); the sign-off size bar of 96,000 cells is met. RTL freeze is not declared.
+The design is not signed off. The release run signoff-2 (`make signoff` from a clean clone,
+runs/signoff_second.rst) built the GDS and the hand-off views and passed the bench, gate-level
+simulation, equivalence, DRC, LVS, antennas, IR drop, power and hold. Setup misses by 0.276 ns
+on 19 endpoints, two clock pins and some SRAM pins break their slew and load limits, and
+signoff/pending lists each with its figure. The crossings and record failures of that run were
+mended in the sign-off configuration afterwards. The cell count is 2.3 times the planned 32,000,
+because the fit and the lag-1 products are kept at full width (runs/fit_lanes.rst); the
+sign-off size bar of 96,000 cells is met.
+
+RTL freeze is declared at commit b04824e, the last change to `rtl/`. The misses of the release
+runs since then (signoff-1 and signoff-2) came from the flow and were fixed there
+(runs/place_fourth.rst, runs/route_second.rst), so none called for an RTL change. From here on
+an RTL change needs a reason from a report, a review or a failing test.
 
 The block is flat, so there is no hierarchy to time flat. Coverage (99.6% of lines, 99.0% of
 branches) and the mutant bars pass (28 of 30 and 16 of 20 caught); the six surviving mutants
 are explained in runs/mutants.rst. These figures come from the CI check of the commit that
 records them.
+
+The narrow revision (`REVISION=narrow`) has its outline, floorplan check and pin comparison,
+and has been taken through placement only. It waits for its locked limits.
 
 ## What you need
 
@@ -57,7 +69,9 @@ records them.
 | `make test` | the CI test: sign-off of lock, design, testbench and mutants, the flow through placement with its checks, and the sign-off tool's early check on the placed database |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/fonyod_mep/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | the whole flow to GDS, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, clock skew and TopMetal2 measurements), then the full `signoff run` |
+| `make signoff` | the whole flow to GDS with the timing ECO, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements), then the full `signoff run`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make views` | LEF, Liberty at three corners, netlists, SPEF, SDC and the pin list from the routed database, into `build/fonyod_mep/views/` |
+| `make compare-pins` | compares the pin lists of the base and narrow floorplans |
 | `python3 model/gen_cases.py` | writes the testbench's cases in `tests/cases/` from the reference model |
 
 Every stage reruns when the content of its inputs changes. `THREADS` (default 4) sets the thread
