@@ -112,6 +112,16 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - 94,837
      - 1,846,410
+   * - signoff-3
+     - as signoff-2, corner-scaled extraction, slew and load repair in the ECO
+     - ECO, GDS and full sign-off
+     - -0.336
+     - -2.21
+     - +0.032
+     - none at global route
+     - 0 (one antenna net)
+     - 94,857
+     - 1,846,637
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -132,3 +142,4 @@ Records
 - place-4: `place_fourth.rst`
 - place-5, cts-5: `route_second.rst`
 - signoff-2: `signoff_second.rst`
+- signoff-3: `signoff_third.rst`

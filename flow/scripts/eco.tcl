@@ -143,6 +143,16 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
   set_routing_layers -signal Metal1-$max_signal_layer
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
+  # Repair the antennas that the rerouted nets break, as after detailed
+  # routing. signoff-3 found one such net after an ECO route without it.
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    incr round
+    repair_antennas $antenna_diode
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+  puts "eco: $round rounds of antenna repair"
+
   # Count the router's violations
   set violations 0
   if {[file exists $reports/eco_drc.rpt]} {

@@ -36,7 +36,10 @@ runs/signoff_second.rst) built the GDS and the hand-off views and passed the ben
 simulation, equivalence, DRC, LVS, antennas, IR drop, power and hold. Setup misses by 0.276 ns
 on 19 endpoints, two clock pins and some SRAM pins break their slew and load limits, and
 signoff/pending lists each with its figure. The crossings and record failures of that run were
-mended in the sign-off configuration afterwards. The cell count is 2.3 times the planned 32,000,
+mended in the sign-off configuration afterwards. A second ECO on the same routed layout (signoff-3,
+runs/signoff_third.rst) brought the flow's timing into agreement with sign-off's and passed the
+crossings check, but read -0.336 ns and broke the antenna rule on one rerouted net, which the ECO
+now repairs. The cell count is 2.3 times the planned 32,000,
 because the fit and the lag-1 products are kept at full width (runs/fit_lanes.rst); the
 sign-off size bar of 96,000 cells is met.
 
