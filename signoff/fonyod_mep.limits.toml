@@ -94,3 +94,8 @@ max = 532
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 800
+
+# Die at 50% starting utilization and 1.3 : 1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3078000
