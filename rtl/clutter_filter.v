@@ -326,16 +326,20 @@ module clutter_filter #(
   // Lane input stage
   wire        lane_window = pass_active & (pass_time >= LANE_FIRST) & (pass_time < LANE_FIRST + LANE_CYCLES);
   reg  [6:0]  position;
+  wire [6:0]  position_next = launch ? 7'd0 : (lane_window ? position + FIT_LANES[6:0] : position);
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= 7'd0;
-    end else if (launch) begin
-      position <= 7'd0;
-    end else if (lane_window) begin
-      position <= position + FIT_LANES;
+    end else begin
+      position <= position_next;
     end
   end
+
+  // notch settings of the next cycle
+  wire [2:0]  notch_half_width_next = pop ? queue_entry[0][81:79] : notch_half_width;
+  wire [3:0]  notch_last_next = {notch_half_width_next, 1'b0};
+  wire        pass_first_next = launch ? pop : pass_first;
 
   reg  [FIT_LANES-1:0]    lane_valid;
   reg  [FIT_LANES-1:0]    lane_excluded;
@@ -369,11 +373,44 @@ module clutter_filter #(
     for (lane = 0; lane < FIT_LANES; lane = lane + 1) begin : g_lane
       wire [6:0]  pass_position = position + lane;
       wire [5:0]  bin           = pass_position[5:0] + 6'd8;
-      wire [5:0]  notch_offset  = bin + {3'd0, notch_half_width};
-      wire        in_notch      = (notch_offset <= {2'd0, notch_last});
       wire [31:0] spectrum_value = buffer[32*(pass_position % BUFFER_BINS) +: 32];
       wire [5:0]  stream_slot   = stream_count * FIT_LANES + lane;
       wire [5:0]  stream_bin    = stream_slot - {3'd0, notch_half_width};
+
+      // Decode the notch test and the fill select one cycle ahead, from the
+      // next position and settings, to keep the offset adder and the compare
+      // out of the paths into the lane registers. The reset values are the
+      // decode of the reset position.
+      wire [6:0]  next_position = position_next + lane;
+      wire [5:0]  next_offset   = next_position[5:0] + 6'd8 + {3'd0, notch_half_width_next};
+      wire        next_in_notch = (next_offset <= {2'd0, notch_last_next});
+      wire        next_fill     = next_in_notch & ~pass_first_next;
+      reg         in_notch;
+      reg         use_fill;
+      reg  [14:0] fill_select;
+
+      always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          in_notch <= 1'b0;
+          use_fill <= 1'b0;
+          fill_select <= 15'd0;
+        end else begin
+          in_notch <= next_in_notch;
+          use_fill <= next_fill;
+          fill_select <= next_fill ? (15'd1 << next_offset[3:0]) : 15'd0;
+        end
+      end
+
+      // select the fill value, one-hot
+      reg  [31:0] fill_pick;
+      integer     slot;
+
+      always @(*) begin
+        fill_pick = 32'd0;
+        for (slot = 0; slot < 15; slot = slot + 1) begin
+          fill_pick = fill_pick | (fill[slot] & {32{fill_select[slot]}});
+        end
+      end
 
       always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -393,7 +430,7 @@ module clutter_filter #(
           lane_excluded[lane] <= in_notch & pass_first;
           out_valid[lane] <= lane_window & ~pass_position[6] & ~in_notch & pass_first;
           lane_bin[6*lane +: 6] <= bin;
-          lane_value[32*lane +: 32] <= (in_notch & ~pass_first) ? fill[notch_offset[3:0]] : spectrum_value;
+          lane_value[32*lane +: 32] <= use_fill ? fill_pick : spectrum_value;
         end
       end
 

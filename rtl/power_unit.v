@@ -78,15 +78,33 @@ module power_unit (
     end
   endfunction
 
+  // Register the butterfly outputs at this end of their long route. The
+  // register stops with the rest of the pipeline during a hold.
+  reg        input_valid;
+  reg [31:0] upper_input;
+  reg [31:0] lower_input;
+
+  always @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      upper_input <= 32'd0;
+      lower_input <= 32'd0;
+    end else begin
+      input_valid <= power_valid;
+      upper_input <= power_upper;
+      lower_input <= power_lower;
+    end
+  end
+
   // squares, first stage: byte partial products
-  wire signed [7:0] upper_i_high = power_upper[31:24];
-  wire signed [7:0] upper_q_high = power_upper[15:8];
-  wire signed [7:0] lower_i_high = power_lower[31:24];
-  wire signed [7:0] lower_q_high = power_lower[15:8];
-  wire [7:0] upper_i_low = power_upper[23:16];
-  wire [7:0] upper_q_low = power_upper[7:0];
-  wire [7:0] lower_i_low = power_lower[23:16];
-  wire [7:0] lower_q_low = power_lower[7:0];
+  wire signed [7:0] upper_i_high = upper_input[31:24];
+  wire signed [7:0] upper_q_high = upper_input[15:8];
+  wire signed [7:0] lower_i_high = lower_input[31:24];
+  wire signed [7:0] lower_q_high = lower_input[15:8];
+  wire [7:0] upper_i_low = upper_input[23:16];
+  wire [7:0] upper_q_low = upper_input[7:0];
+  wire [7:0] lower_i_low = lower_input[23:16];
+  wire [7:0] lower_q_low = lower_input[7:0];
 
   wire [15:0] upper_i_hh = signed_byte_square(upper_i_high);
   wire [15:0] upper_q_hh = signed_byte_square(upper_q_high);
@@ -125,7 +143,7 @@ module power_unit (
       upper_low <= 17'd0;
       lower_low <= 17'd0;
     end else begin
-      square_valid <= power_valid;
+      square_valid <= input_valid;
       upper_high <= upper_i_hh + upper_q_hh;
       lower_high <= lower_i_hh + lower_q_hh;
       upper_i_cross <= upper_i_hl;

@@ -106,7 +106,7 @@ written. The schedule does not depend on the data, so every cycle below is count
      - work0, work2
      - 221 to 252
      - spectrum banks (power unit)
-     - 231 to 262
+     - 232 to 263
 
 The first stage requests x[b] and x[b + 32] on alternate cycles at dwell address
 ``gate_slot`` * 64 + n, so its 32 butterflies take 64 cycles. A later stage reads both banks of
@@ -277,21 +277,21 @@ Cycle budget
      - Cycles
    * - F
      - ``gate_valid`` to ``spec_gate_valid``, without stall
-     - 263
+     - 264
    * - F_min
      - shortest time from ``gate_valid`` to ``spec_gate_valid``
-     - 263
+     - 264
    * - S
      - added by the filter's reads, worst case at FIT_LANES = 2
      - 64
 
-F and F_min are equal because the schedule does not depend on the data. Set
-``FFT_MIN_CYCLES`` of the ingest to 263. ``fft_idle`` is 0 from the cycle after ``gate_valid``
-through the cycle of ``spec_gate_valid``.
+F and F_min are equal because the schedule does not depend on the data. ``FFT_MIN_CYCLES`` of
+the ingest must not exceed F_min, and is 263. ``fft_idle`` is 0 from the cycle after
+``gate_valid`` through the cycle of ``spec_gate_valid``.
 
 Every cycle in which the filter reads while the power unit has a write ready delays
 ``spec_gate_valid`` by at most one cycle, so S is at most the number of such read cycles. The
-power unit needs 32 write cycles from cycle 230 on. While the filter iterates at two fit lanes,
+power unit needs 32 write cycles from cycle 231 on. While the filter iterates at two fit lanes,
 it reads in 32 consecutive cycles of every 62-cycle iteration period. The 32 writes then always
 meet a read pass, and when they start with one they end only after the next (32 reads, 30
 writes, 32 reads, 2 writes), so S = 64. At one fit lane the filter reads every second cycle and
@@ -346,10 +346,10 @@ filter, which always wins (see the power unit).
      - stage 5 writes from 189
      - stage 5 reads to 215
      - filter
-   * - 221 to 262
+   * - 221 to 263
      - stage 6 reads to 252
      - idle
-     - power unit writes from 231, filter reads first
+     - power unit writes from 232, filter reads first
 
 Power unit
 ==========
@@ -364,9 +364,16 @@ Squared magnitude
 For every last-stage output the power is P = I * I + Q * Q, 32 bits unsigned and not truncated.
 Its largest value is 2 * 32768^2 = 2^31. Each square is split into byte partial products
 (high * high, high * low and low * low), and the two byte squares are folded so that the product
-of two different bits is formed once. For both outputs of a butterfly the first stage registers
-the sum of the high squares of I and Q, the sum of their low squares and the two cross products,
-and the second stage sums them at full width. The model function ``spectrum`` in
+of two different bits is formed once.
+
+The butterfly's output registers sit at the centre of the middle band, and the power unit at the
+mouth of the spectrum channel, so the transfer between them gets a register at each end. The
+power unit's input register (``upper_input``, ``lower_input`` and ``input_valid``) takes
+``power_upper``, ``power_lower`` and ``power_valid`` with no logic in between, and the squares
+start from it. For both outputs of a butterfly the first square stage registers the sum of the
+high squares of I and Q, the sum of their low squares and the two cross products, and the second
+stage sums them at full width. A butterfly that the engine's output register holds in cycle t
+is in the hold queue in cycle t + 4. The model function ``spectrum`` in
 ``model/power.py`` gives the same values.
 
 Hold queue and writes
@@ -378,6 +385,15 @@ k1 = k0 + 1, then k0 + 32 and k1 + 32, so every write stores one even and one od
 banks one bin of each of two classes of k mod 4). The entries are released after the second
 write. The queue is full at four entries, and ``power_hold`` stops the FFT datapath and the
 power pipeline until a pair has been written.
+
+The input register, both square stages and the queue's entry registers run on the power unit's
+gated clock, which is enabled by ``power_active`` while ``power_hold`` is 0. Up to four butterflies
+are in flight between the engine and the queue (the engine's output register, the input register
+and the two square stages), and all of them stop with the hold in the same cycle as the engine's
+datapath. A butterfly enters the queue only in a cycle without the hold, that is with at most
+three entries, so the queue never overflows and no butterfly is lost or taken twice.
+``power_hold`` and ``power_hold_next`` follow from the queue count alone, so the engine's request
+side stops one cycle ahead of its datapath as before the stall.
 
 .. list-table::
    :header-rows: 1

@@ -215,6 +215,12 @@ FIT_LANES), into a two-group buffer. This lets one to four lanes share two or fo
 stall. At one lane a read is issued every second cycle. At three lanes three reads are issued in
 every four cycles.
 
+Each lane's input register takes either the bin from the buffer or, for a notch bin after the
+first pass, the fill of its slot. The notch test and a one-hot select of the 15 fill registers
+are decoded one cycle ahead from the next pass position and the notch half-width of the next
+cycle, and registered beside the lane input registers. The path into a lane input register then
+holds only the one-hot fill select and the choice between the fill and the bin.
+
 A lane forms the logarithm (two stages), compares it with the threshold and starts the two
 products u l and u^2 l (two stages), and accumulates. The sums of a pass are complete
 ``LANE_CYCLES + 9`` cycles after its first read, where ``LANE_CYCLES`` = ceil(64 / FIT_LANES).

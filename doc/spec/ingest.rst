@@ -38,8 +38,8 @@ stage, one skid entry, a decision stage and a three-stage window pipeline.
      - ``gate_valid`` with ``gate_largest`` and the descriptor
 
 The ingest therefore adds P = 6 cycles from the transfer of a gate's 64th sample to
-``gate_valid``. The parameter ``FFT_MIN_CYCLES`` is set at the top to 263, the FFT's shortest
-time from ``gate_valid`` to ``spec_gate_valid``.
+``gate_valid``. The parameter ``FFT_MIN_CYCLES`` is set at the top to 263. It must not exceed
+F_min, the FFT's shortest time from ``gate_valid`` to ``spec_gate_valid`` (264 cycles).
 
 Landing and ready
 -----------------

@@ -5,11 +5,11 @@ Moments must leave within 800 cycles of a gate's last sample, whatever the arriv
 the block must sustain one gate every 532 cycles (250,000 gates per second at 133 MHz).
 
 The ingest admits a gate by its last sample. It accepts the last sample of a gate only when the
-FFT is idle and the filter's backlog is at most ``FFT_MIN_CYCLES``, the FFT's shortest time for a
-gate. The backlog counts the cycles that the filter may still need for every gate beyond the
-ingest, each at its iteration cap, and falls as the filter works or stops a gate early. An
-admitted gate therefore never waits for the FFT or the filter, and its latency is bounded by the
-sum of the unit budgets.
+FFT is idle and the filter's backlog is at most ``FFT_MIN_CYCLES`` (263), which must not exceed
+F_min, the FFT's shortest time for a gate (264). The backlog counts the cycles that the filter
+may still need for every gate beyond the ingest, each at its iteration cap, and falls as the
+filter works or stops a gate early. An admitted gate therefore never waits for the FFT or the
+filter, and its latency is bounded by the sum of the unit budgets.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,9 @@ sum of the unit budgets.
      - landing, window pipeline and output registers
      - 6
    * - F
-     - FFT, from the handoff to the last spectrum write, without stall
-     - 263
+     - FFT, from the handoff to the last spectrum write, without stall, the power unit's input
+       register included
+     - 264
    * - S
      - stall of the last FFT stage by the filter's reads, worst case
      - 32
@@ -35,13 +36,14 @@ sum of the unit budgets.
      - 61
    * -
      - bound P + F + S + C + M
-     - 743
+     - 744
 
-The bound is 743 cycles against the limit of 800. The throughput is one gate per C, at most
+The bound is 744 cycles against the limit of 800. The throughput is one gate per C, at most
 381 cycles against the limit of 532, because the filter is handed the next gate as it becomes
-free. In the testbench's sustained workload (run bench-1 in runs/runs.rst) the block takes 389
-cycles per gate, the admission wait included, with a largest latency of 634 cycles, and 710
-over all its runs. The moment unit double-buffers its sums, so it never holds up the filter.
+free. In the testbench's sustained workload the block takes 390 cycles per gate, the admission
+wait included, with a largest latency of 635 cycles, and 711 over all its runs. Because
+``FFT_MIN_CYCLES`` is one cycle below F_min, the filter waits one cycle more per gate than the
+admission rule needs. The moment unit double-buffers its sums, so it never holds up the filter.
 
 Memories
 ========
