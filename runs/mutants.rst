@@ -36,9 +36,12 @@ Remaining
      - The result is the mantissa shifted by the exponent. The mantissa resets to 0, and the
        exponent is rewritten from a reset flop at the first clock edge.
    * - ``fft_engine.v``, ``bank_write`` updated while ``power_hold_next`` is 1
-     - A hold comes only in the last FFT stage, which writes no working bank, so the held and
-       the next value are both 0. At one fit lane the admission rule also keeps the filter from
-       reading the spectrum during the last stage, so the hold never rises.
+     - A hold comes only in the last FFT stage, which writes no working bank. The fifth stage
+       writes for the last time in cycle 220, before the first last-stage butterfly can reach
+       the power unit's queue, so the held and the next value are both 0. At one fit lane the
+       admission rule also keeps the filter from reading the spectrum during the last stage, so
+       the hold never rises at the top level. The FFT unit testbench, which does raise the hold,
+       passes with this change (see below).
    * - ``filter_solver.v``, ``select_a`` never reset
      - It is rewritten at every clock edge, and a stale operand can only reach the accumulator,
        which restarts at the first step of every solve.
@@ -49,6 +52,70 @@ Remaining
      - The slots still rotate through four values. At most two spectra are in use at once under
        the admission rule, so none in use is overwritten.
 
-The FFT's last-stage stall is not reached at the top level at one fit lane, for the reason in
-the third row. Its hold branches in ``fft_engine.v`` are covered only by the FFT's own unit-level
-testbench, which is not part of the project's sign-off.
+Last-stage hold
+===============
+
+At one fit lane the top-level testbench never raises the power unit's hold, for the reason in
+the third row, so it reaches none of the hold branches of ``fft_engine.v``. The FFT unit
+testbench (``tb/fft_engine_tb.sv``) drives the engine alone and holds its last stage. You run it
+with ``make unit-fft``, which writes the gates and the reference model's bins to
+``build/units/fft_engine`` and fails on any mismatch or when the run does not finish.
+``make ci-function`` runs it with its selftest. It is not a bench of the sign-off command, so
+the command's coverage and mutant figures do not include it.
+
+The testbench stands in for the engine's neighbours. The dwell read side returns each word three
+cycles after its request, the working banks are the kit's SRAM model behind ``sram_256x32``, and
+``power_hold`` follows ``power_hold_next`` one cycle later and rises only while ``power_active``
+is 1. Each of 22 gates (directed and random, at every stage shift) runs first without hold and
+then with three hold patterns, and 22 further runs follow back to back. The patterns are single
+cycles, back-to-back holds, a 45-cycle hold, holds at the start of the stage, on its first and
+last butterfly, around its last read and after its last butterfly, every other cycle, random
+holds, and a model of the power unit's queue with the filter's read pattern. Every butterfly
+that the power unit takes must carry the bins of the reference model and of the same gate
+without hold, in the last-stage order, and must come exactly one cycle later for every held
+cycle before it. The engine must be idle after ``power_done``, and after a reset in the middle
+of a hold.
+
+.. code-block:: text
+
+   fft unit: 113 gate runs, 3594 pairs checked, 2100 held cycles, 0 failures
+   UNIT PASS
+
+``make unit-fft-selftest`` runs the same target on copies of the engine in which one part ignores
+the hold, and each must fail. Two further copies were run once with ``make unit-fft
+UNIT_FFT_ENGINE=...`` and pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Hold branch in ``fft_engine.v``
+     - Stops on
+     - Copy without it
+   * - request side as a whole (``advance``)
+     - ``power_hold_next``
+     - fails (selftest), pair 4 of the first held gate is wrong
+   * - sequencer step (``sequence_run & advance``)
+     - ``power_hold_next``
+     - fails (selftest), pair 5 is wrong
+   * - working-bank enables, writes and addresses
+     - ``power_hold_next``
+     - fails (selftest), pair 4 is wrong
+   * - datapath clock gate (``busy & ~power_hold``)
+     - ``power_hold``
+     - fails (selftest), pair 0 is wrong
+   * - ``bank_write`` alone
+     - ``power_hold_next``
+     - passes, for the reason in the third row
+   * - request tag (``tag_request``)
+     - ``power_hold_next``
+     - passes
+
+The request tag passes because it differs only in cycles in which the datapath clock is stopped,
+and it holds the same request again by the time the clock restarts. Its hold branch is redundant
+under the handshake, so no test that keeps the handshake can show it.
+
+At one fit lane the top-level testbench still reaches none of these branches, nor the power
+unit's side of the hold (its queue reaching four entries and its stopped pipeline clock), which
+the unit testbench replaces with its own model. The sign-off command's mutant check still counts
+the ``bank_write`` change as a survivor.
