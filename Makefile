@@ -48,7 +48,7 @@ floorplan_inputs = $(HASH)/synth.sha1 flow/scripts/floorplan.tcl flow/settings.t
 scan_inputs = $(HASH)/floorplan.sha1 flow/scripts/scan.tcl
 pdn_inputs = $(HASH)/scan.sha1 flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl
 timing_scripts = flow/scripts/corners.tcl flow/scripts/constraints.tcl
-place_inputs = $(HASH)/pdn.sha1 flow/scripts/place.tcl flow/scripts/place_repair.tcl flow/scripts/stitch.tcl flow/scripts/check_supplies.tcl flow/scripts/constraints.tcl
+place_inputs = $(HASH)/pdn.sha1 flow/scripts/place.tcl flow/scripts/place_repair.tcl flow/scripts/sram_pins.tcl flow/scripts/stitch.tcl flow/scripts/check_supplies.tcl flow/scripts/constraints.tcl
 cts_inputs = $(HASH)/place.sha1 flow/scripts/cts.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_report.tcl $(timing_scripts)
 grt_inputs = $(HASH)/cts.sha1 flow/scripts/grt.tcl $(timing_scripts)
 route_inputs = $(HASH)/grt.sha1 flow/scripts/drt.tcl
@@ -71,6 +71,17 @@ $(HASH)/grt.sha1: $(HASH)/cts.sha1
 $(HASH)/route.sha1: $(HASH)/grt.sha1
 $(HASH)/eco.sha1: $(HASH)/route.sha1
 $(HASH)/gds.sha1: $(HASH)/eco.sha1
+
+# The narrow revision stitches the base's scan chains in their order, so
+# its placement reruns when that order changes
+SCAN_CHAINS := $(BASE_BUILD_DIR)/reports/scan_chains.txt
+export SCAN_CHAINS
+ifeq ($(REVISION),narrow)
+place_inputs += $(SCAN_CHAINS)
+$(HASH)/place.sha1: $(SCAN_CHAINS)
+$(SCAN_CHAINS):
+	$(MAKE) REVISION=base BUILD_DIR=$(BASE_BUILD_DIR) place
+endif
 
 # Show a stage's progress lines and errors from its log
 show = { grep -E '^($(1)):|ERROR|^Error|^Signal' || true; }
@@ -118,12 +129,27 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb $(HASH)/grt.sha1
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb $(HASH)/route.sha1
 	$(OPENROAD) flow/scripts/drt.tcl 2>&1 | tee $(LOGS)/8_route.log | $(call show,drt)
 
-# Repair timing on the extracted wires, fill, and write the final database and DEF
+# Repair timing on the extracted wires in rounds, each on the wires that the
+# round before routed, until nothing is missed, a round gains nothing or
+# ECO_ROUNDS have run. Then write the final database and DEF.
+ECO_ROUNDS ?= 3
+
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb $(HASH)/eco.sha1
-	EXTRACT_ODB=$(BUILD_DIR)/8_route.odb EXTRACT_STEM=$(BUILD_DIR)/8_route \
-	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/9_extract_route.log | $(call show,extract)
-	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log | $(call show,eco)
-	$(call check_matches,$(LOGS)/9_eco.log)
+	@input=$(BUILD_DIR)/8_route; round=1; \
+	while :; do \
+	  EXTRACT_ODB=$$input.odb EXTRACT_STEM=$$input \
+	    $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/9_extract_$$round.log | $(call show,extract) || exit 1; \
+	  ECO_INPUT=$$input ECO_OUTPUT=$(BUILD_DIR)/eco_$$round ECO_ROUND=$$round \
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$$round.log | $(call show,eco) || exit 1; \
+	  if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/9_eco_$$round.log; then \
+	    echo "$(LOGS)/9_eco_$$round.log: a constraint matches nothing"; exit 1; fi; \
+	  input=$(BUILD_DIR)/eco_$$round; \
+	  status=$$(cat $$input.status); \
+	  if [ "$$status" != repaired ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
+	  round=$$((round + 1)); \
+	done; \
+	echo "eco: final layout from round $$round ($$status)"; \
+	cp $$input.odb $(BUILD_DIR)/final.odb && cp $$input.def $(BUILD_DIR)/final.def
 	EXTRACT_ODB=$(BUILD_DIR)/final.odb EXTRACT_STEM=$(BUILD_DIR)/final \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/9_extract_final.log | $(call show,extract)
 	$(OPENROAD) flow/scripts/final_timing.tcl 2>&1 | tee $(LOGS)/9_final_timing.log | $(call show,final)
@@ -162,7 +188,7 @@ ci-flow: check-floorplan check-floorplan-selftest
 # Own checks on the final layout and the RTL, beside the sign-off command
 REPORTS := $(BUILD_DIR)/reports
 
-.PHONY: scan-shift reset-x measure-final gds-top-metal own-checks own-checks-selftest
+.PHONY: scan-shift reset-x measure-final gds-top-metal clock-report own-checks own-checks-selftest
 
 scan-shift: $(BUILD_DIR)/final.odb
 	flow/scripts/scan_shift_sim $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_shift $(REPORTS)/scan_shift.txt
@@ -178,61 +204,96 @@ measure-final: $(BUILD_DIR)/final.gds
 gds-top-metal: $(BUILD_DIR)/final.gds
 	klayout -zz -rd gds_file=$(BUILD_DIR)/final.gds -rd report_file=$(REPORTS)/final_gds.txt -r flow/scripts/gds_top_metal.py
 
-own-checks: scan-shift reset-x measure-final gds-top-metal
+# Report clock insertion delay, skew and slew of the final layout, one corner
+# a session. The sign-off command judges the slew at the register clock pins.
+CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Show each own check failing on a damaged input
+clock-report: $(BUILD_DIR)/final.odb
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner $(OPENROAD) flow/scripts/final_clocks.tcl 2>&1 | tee $(LOGS)/final_clocks_$$corner.log | \
+	    $(call show,clocks) || status=1; \
+	done; \
+	exit $$status
+
+own-checks: scan-shift reset-x measure-final gds-top-metal clock-report
+
+# Show each own check failing on a damaged input. The narrow revision has
+# no strip to put a macro in, so its outline is widened back instead.
+MEASURE_CASE := tests/cases/$(if $(filter narrow,$(REVISION)),narrow_base_width,floorplan_macro_in_strip).tcl
+
 own-checks-selftest: $(BUILD_DIR)/final.gds
 	@mkdir -p $(BUILD_DIR)/selftest
 	! flow/scripts/scan_shift_sim $(BUILD_DIR)/final.odb $(BUILD_DIR)/selftest/scan_shift \
 	  $(BUILD_DIR)/selftest/scan_shift.txt --cut-chain
 	grep -q '^FAIL scan chain' $(BUILD_DIR)/selftest/scan_shift.txt
 	! flow/scripts/reset_x_sim $(BUILD_DIR)/selftest/reset_x $(BUILD_DIR)/selftest/reset_x.txt +no_reset
-	MEASURE_DAMAGE=tests/cases/floorplan_macro_in_strip.tcl MEASURE_REPORT=$(BUILD_DIR)/selftest/final_measure.txt \
+	MEASURE_DAMAGE=$(MEASURE_CASE) MEASURE_REPORT=$(BUILD_DIR)/selftest/final_measure.txt \
 	  $(OPENROAD) flow/scripts/measure_final.tcl > $(BUILD_DIR)/selftest/final_measure.log 2>&1 || true
-	grep -q '^FAIL east strip' $(BUILD_DIR)/selftest/final_measure.txt
+	grep "^FAIL $$(sed -n 's/^# Fails: //p' $(MEASURE_CASE)):" $(BUILD_DIR)/selftest/final_measure.txt
 	! klayout -zz -rd gds_file=$(BUILD_DIR)/final.gds -rd report_file=$(BUILD_DIR)/selftest/final_gds.txt \
 	  -rd add_shape=1 -r flow/scripts/gds_top_metal.py
 	@echo "selftest: every own check fails on its damaged input"
 
+# Account for the cell area of every stage. It reads the databases as they
+# stand and builds none, so that it can run on another run's build folder.
+AREA_REPORT ?= $(REPORTS)/area_account.txt
+
+.PHONY: area-account
+
+area-account:
+	@mkdir -p $(dir $(AREA_REPORT))
+	AREA_REPORT=$(AREA_REPORT) $(OPENROAD) flow/scripts/area_account.tcl
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-# Pin lists of both revisions from one stage's databases, and their comparison
-PINS_STAGE ?= 2_floorplan
+# Pin lists and outlines of both revisions from their routed databases, and
+# their comparison. PINS_STAGE=2_floorplan compares the floorplans instead.
+PINS_STAGE ?= final
 pin_list = $(1)/pins/$(PINS_STAGE)/$(DESIGN)_pins.csv
 BASE_PINS := $(call pin_list,$(BASE_BUILD_DIR))
 NARROW_PINS := $(call pin_list,$(NARROW_BUILD_DIR))
+compare_pins = python3 flow/scripts/compare_pins.py --base-outline $(BASE_PINS:_pins.csv=_outline.csv) \
+  --narrow-outline $(NARROW_PINS:_pins.csv=_outline.csv) $(BASE_PINS)
 
 .PHONY: compare-pins compare-pins-selftest
 
 $(BASE_PINS) $(NARROW_PINS): %/pins/$(PINS_STAGE)/$(DESIGN)_pins.csv: %/$(PINS_STAGE).odb flow/scripts/view_pins.tcl
 	@mkdir -p $(@D) $*/logs
-	VIEWS_DB=$< VIEWS_DIR=$(@D) $(OPENROAD) flow/scripts/view_pins.tcl 2>&1 | tee $*/logs/pins_$(PINS_STAGE).log | $(call show,pins)
+	VIEWS_DB=$< VIEWS_DIR=$(@D) PINS_OUTLINE=$(@D)/$(DESIGN)_outline.csv \
+	  $(OPENROAD) flow/scripts/view_pins.tcl 2>&1 | tee $*/logs/pins_$(PINS_STAGE).log | $(call show,pins)
 
 compare-pins: $(BASE_PINS) $(NARROW_PINS)
-	python3 flow/scripts/compare_pins.py $(BASE_PINS) $(NARROW_PINS)
+	$(compare_pins) $(NARROW_PINS)
 
 # Show the comparison failing on a narrow list with one north pin moved by a
-# Metal2 track, and on one with the two lowest east pins swapped
+# Metal2 track, one with the two lowest east pins swapped, and one with the
+# east pins a site further west than the strip
 PINS_DAMAGED := $(NARROW_BUILD_DIR)/selftest/pins
 
 compare-pins-selftest: $(BASE_PINS) $(NARROW_PINS)
 	@mkdir -p $(PINS_DAMAGED)
 	awk -F, -v OFS=, '$$3 == "north" && !moved { $$5 = sprintf("%.4f", $$5 + 0.48); moved = 1 } { print }' \
 	  $(NARROW_PINS) > $(PINS_DAMAGED)/north_moved.csv
-	! python3 flow/scripts/compare_pins.py $(BASE_PINS) $(PINS_DAMAGED)/north_moved.csv > $(PINS_DAMAGED)/north_moved.log
+	! $(compare_pins) $(PINS_DAMAGED)/north_moved.csv > $(PINS_DAMAGED)/north_moved.log
 	grep '^FAIL north pins:' $(PINS_DAMAGED)/north_moved.log
 	awk -F, '$$3 == "east" && !seen { seen = 1; name = $$1; rest = substr($$0, length($$1) + 1); next } \
 	  $$3 == "east" && seen == 1 { seen = 2; print $$1 rest; print name substr($$0, length($$1) + 1); next } { print }' \
 	  $(NARROW_PINS) > $(PINS_DAMAGED)/east_swapped.csv
-	! python3 flow/scripts/compare_pins.py $(BASE_PINS) $(PINS_DAMAGED)/east_swapped.csv > $(PINS_DAMAGED)/east_swapped.log
+	! $(compare_pins) $(PINS_DAMAGED)/east_swapped.csv > $(PINS_DAMAGED)/east_swapped.log
 	grep '^FAIL east order:' $(PINS_DAMAGED)/east_swapped.log
-	@echo "selftest: compare-pins fails on a moved north pin and on swapped east pins"
+	awk -F, -v OFS=, '$$3 == "east" { $$5 = sprintf("%.4f", $$5 - 0.48) } { print }' \
+	  $(NARROW_PINS) > $(PINS_DAMAGED)/east_shifted.csv
+	! $(compare_pins) $(PINS_DAMAGED)/east_shifted.csv > $(PINS_DAMAGED)/east_shifted.log
+	grep '^FAIL east pins:' $(PINS_DAMAGED)/east_shifted.log
+	@echo "selftest: compare-pins fails on a moved north pin, swapped east pins and a wrong east shift"
 
 # Sign-off command and its configuration
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
-# --record renews runs/signoff.csv after a release run
+# Passed to both revisions' runs. --record renews runs/signoff.csv after a
+# release run, where each run replaces only the rows under its own name.
 SIGNOFF_FLAGS ?=
 
 .PHONY: test ci ci-function ci-early signoff
@@ -243,18 +304,101 @@ test: ci
 ci: ci-function ci-flow ci-early
 	@echo "ci: 3 passed, 0 failed"
 
-ci-function:
+ci-function: unit-fft unit-fft-selftest
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+
+# FFT engine unit testbench, which holds the last stage as the top level never does
+UNIT_DIR := build/units
+UNIT_FFT_ENGINE ?= rtl/fft_engine.v
+UNIT_FFT_OUT ?= $(UNIT_DIR)/fft_engine
+UNIT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+UNIT_FFT_FILES = tb/fft_engine_tb.sv rtl/fft_butterfly.v rtl/complex_multiplier.v rtl/twiddle_rom.v \
+  rtl/clock_gate.v rtl/sram_256x32.v \
+  $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+.PHONY: unit-fft unit-fft-selftest
+
+unit-fft:
+	@mkdir -p $(UNIT_FFT_OUT)
+	python3 tb/fft_engine_vectors.py $(UNIT_FFT_OUT)/vectors.hex > $(UNIT_FFT_OUT)/vectors.log
+	iverilog -g2012 -DFUNCTIONAL -s fft_engine_tb -o $(UNIT_FFT_OUT)/fft_engine_tb.vvp $(UNIT_FFT_ENGINE) $(UNIT_FFT_FILES) \
+	  > $(UNIT_FFT_OUT)/compile.log 2>&1 || { cat $(UNIT_FFT_OUT)/compile.log; exit 1; }
+	timeout 120 vvp -n $(UNIT_FFT_OUT)/fft_engine_tb.vvp +vectors=$(UNIT_FFT_OUT)/vectors.hex \
+	  | tee $(UNIT_FFT_OUT)/fft_engine_tb.log
+	tail -n 1 $(UNIT_FFT_OUT)/fft_engine_tb.log | grep -qx 'UNIT PASS'
+
+# Engine copies in which one part ignores the hold: the whole request side,
+# the sequencer, the working-bank registers, or the datapath clock gate
+unit_fft_request_side := s/wire advance = ~power_hold_next;/wire advance = 1;/
+unit_fft_sequencer := s/(sequence_run & advance)/(sequence_run)/
+unit_fft_bank_registers := /bank_address <= 20/,/else if (advance)/s/else if (advance)/else/
+unit_fft_datapath_clock := s/(gate_valid | (busy & ~power_hold))/(gate_valid | busy)/
+
+# Run unit-fft on one damaged copy, which must fail on a reported mismatch
+define unit_fft_damaged
+	rm -rf $(UNIT_DIR)/selftest/$(1)
+	@mkdir -p $(UNIT_DIR)/selftest/$(1)
+	sed '$(unit_fft_$(1))' rtl/fft_engine.v > $(UNIT_DIR)/selftest/$(1)/fft_engine.v
+	! cmp -s rtl/fft_engine.v $(UNIT_DIR)/selftest/$(1)/fft_engine.v
+	! $(MAKE) --no-print-directory unit-fft UNIT_FFT_ENGINE=$(UNIT_DIR)/selftest/$(1)/fft_engine.v \
+	  UNIT_FFT_OUT=$(UNIT_DIR)/selftest/$(1) > $(UNIT_DIR)/selftest/$(1)/make.log 2>&1
+	grep -m 1 '^UNIT FAIL cycle' $(UNIT_DIR)/selftest/$(1)/fft_engine_tb.log
+endef
+
+unit-fft-selftest:
+	$(call unit_fft_damaged,request_side)
+	$(call unit_fft_damaged,sequencer)
+	$(call unit_fft_damaged,bank_registers)
+	$(call unit_fft_damaged,datapath_clock)
+	@echo "selftest: unit-fft fails on every engine copy that ignores the hold"
 
 ci-early: $(BUILD_DIR)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
 
-# Full sign-off on the final layout, with the project's own checks
-signoff: final
+# Full sign-off of both revisions on their final layouts, with the project's
+# own checks and the pin comparison. The base is placed first, because the
+# narrow revision takes its scan chains. Then both revisions are built side
+# by side, each in its own serial make, because check-views reads what views
+# writes. Every part runs whatever failed before it, and the target fails at
+# the end if any part failed. The sign-off configurations read the default
+# build folders.
+signoff_base := REVISION=base BUILD_DIR=$(BASE_BUILD_DIR) VIEWS_DB=$(BASE_BUILD_DIR)/final.odb
+signoff_narrow := REVISION=narrow BUILD_DIR=$(NARROW_BUILD_DIR) VIEWS_DB=$(NARROW_BUILD_DIR)/final.odb
+signoff_steps := final check-floorplan own-checks views check-views
+
+.PHONY: signoff-build-base signoff-build-narrow signoff-run-base signoff-run-narrow
+
+# Both runs write runs/signoff.csv under --record, so they then run one after
+# the other, to avoid one run's rows being lost to the other's write. A failed
+# base placement leaves the narrow revision without its scan chains, and
+# neither revision is built further then.
+signoff_run_jobs := $(if $(filter --record,$(SIGNOFF_FLAGS)),-j 1,-j 2)
+
+signoff:
 	@status=0; \
-	$(MAKE) -k check-floorplan own-checks views check-views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	if $(MAKE) $(signoff_base) place; then \
+	  $(MAKE) -j 2 signoff-build-base signoff-build-narrow || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	$(MAKE) $(signoff_run_jobs) -k signoff-run-base signoff-run-narrow || status=1; \
+	$(MAKE) $(signoff_base) compare-pins || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a part failed, see above"; fi; \
 	exit $$status
+
+signoff-build-base:
+	$(MAKE) -j 1 -k $(signoff_base) $(signoff_steps)
+
+signoff-build-narrow:
+	$(MAKE) -j 1 -k $(signoff_narrow) $(signoff_steps)
+
+signoff-run-base:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+signoff-run-narrow:
+	signoff run signoff/$(DESIGN)_narrow.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)_narrow
 
 # Hand-off views
 include flow/views.mk

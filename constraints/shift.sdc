@@ -31,9 +31,19 @@ set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 3.0 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 
+# Scan chain 7 against pclk, whose registers it holds
+set pclk_scan_input [get_ports {scan_in[7]}]
+set pclk_scan_output [get_ports {scan_out[7]}]
+set_input_delay {*}$pclk_outside -max 3.0 $pclk_scan_input
+set_input_delay {*}$pclk_outside -min 0.0 $pclk_scan_input
+set_output_delay {*}$pclk_outside -max 3.0 $pclk_scan_output
+set_output_delay {*}$pclk_outside -min 0.0 $pclk_scan_output
+
 # Every other port against clk
-set other_inputs [get_ports -filter "direction == input" {dwell_* rst_n presetn scan_en test_mode scan_in[*]}]
-set other_outputs [get_ports -filter "direction == output" {dwell_* mom_* irq scan_out[*]}]
+set other_inputs [get_ports -filter "direction == input" {dwell_* rst_n presetn scan_en test_mode \
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set other_outputs [get_ports -filter "direction == output" {dwell_* mom_* irq \
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$clk_outside -max 3.0 $other_inputs
 set_input_delay {*}$clk_outside -min 0.0 $other_inputs
 set_output_delay {*}$clk_outside -max 3.0 $other_outputs

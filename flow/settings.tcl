@@ -69,6 +69,8 @@ set sram_strap_pitch 20.0
 set place_density 0.60
 # Longest wire that one driver takes, in um
 set max_wire_length 400
+# Buffer that drives each SRAM input from its pin edge
+set sram_pin_buffer sg13g2_buf_4
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock tree, within the kit's fanout limit of 8
@@ -76,9 +78,14 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 250
+set clock_gate_cell sg13g2_slgcp_1
+# Sign-off slew limit at register clock pins, in ns, for the clock report
+set clock_slew_limit 0.15
 # SRAM clocks lead the earliest register clock by this much, in ns
 set sram_clock_lead 0.5
+# Longest wire on an SRAM clock branch, in um
+set sram_clock_reach 400
 
 # Timing repair
 set hold_margin 0.1

@@ -49,13 +49,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["u_regs.coefficient[27].value[10]"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flop of the pclk scan chain drives scan_out[7], which the tester reads only in shift mode"
-
 # Read data above the widest register
 [[allow]]
 what = "constant_output"

@@ -88,6 +88,12 @@ uncertainty, about 1.45 ns of the 7.5 ns period is left for the wire from ``A_DO
 capture register and the clock skew between the macro and that register. ``A_DOUT`` may drive
 at most 64 fF, about 350 um of wire, so each capture register stays within 300 um of its pin.
 
+The placer keeps the channels between facing SRAMs free of logic, so that their wires can cross.
+Each capture register is therefore moved after global placement to the row just outside the
+halo opposite its ``A_DOUT`` pin, and each SRAM input that logic drives gets an ``sg13g2_buf_4``
+of its own there. The SRAM inputs then see a short wire whatever the distance to the logic that
+drives them, and their slew stays under the SRAM's limit of 0.595 ns at the slow corner.
+
 Clocks, resets and modes
 ========================
 
@@ -121,12 +127,25 @@ Clock trees
 -----------
 
 Each tree is driven from a strong buffer beside its south pin. Below the root, every unit's
-clock gate takes its own balanced subtree of ``sg13g2_buf_16`` cells, with at most eight loads
-on any buffer because of the kit's fanout limit. The SRAM clock pins are not balanced against
-the registers. Each is taken from its branch at the last point that arrives at least 0.5 ns
-before the earliest clk register, because an SRAM clocked with its registers has about 1 ns of
-input hold to repair and loses the same from its read path. The lead costs the SRAM inputs the same
-amount of setup margin, which they can spare because every input comes from a register.
+clock gate is placed at the centroid of its registers and takes its own subtree of
+``sg13g2_buf_16`` cells, with at most eight loads on any buffer because of the kit's fanout
+limit and a buffer every 250 um on the trunks. With a buffer every 100 um the trunk buffers alone
+made up most of 2.6 ns of insertion delay, and every nanosecond of insertion costs 0.1 ns of setup
+margin under the 5% derate.
+
+The SRAM clock pins are not balanced against the registers. After the tree is built, each SRAM
+is taken off it and the delay buffers that balanced it are removed. It is then clocked from the
+nearest ungated net of the tree whose arrival, plus 0.15 ns for each buffer of its own branch,
+lands 0.5 to 0.65 ns before the earliest clk register. Its branch has one ``sg13g2_buf_16`` every
+400 um, so that the SRAM's wire never loads the tree net. An SRAM clocked with its registers has
+about 1 ns of input hold to repair and loses the same from its read path. The lead costs the
+SRAM inputs the same amount of setup margin, which they can spare because every input comes from
+a register. The capture registers take no hold repair from the lead, because the SRAM's
+clock-to-output at the fast corner exceeds it.
+
+The sign-off limit of 150 ps holds the slew at every register clock pin. The flow reports
+insertion delay, skew and slew at the slow, typical and fast corners on the final layout
+(``make clock-report``), with every clock pin over 150 ps, tree cells included.
 
 Design for test
 ===============

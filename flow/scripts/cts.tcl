@@ -27,10 +27,37 @@ if {[llength $clock_buffers]} {
   remove_buffers {*}$clock_buffers
 }
 
-# Build the clk and pclk trees from their south pins. Leaf clusters stay
-# within the fanout limit, and the trunks get a buffer every 100 um on
-# their way north. Without non-default rules, because repair after the
-# tree can stop on them (ODB-0445).
+source $::env(FLOW_DIR)/scripts/sram_clock.tcl
+set block [ord::get_db_block]
+
+# Move each clock gate to the centroid of its registers, so that the tree
+# below it starts from the middle of its sinks
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      set box [[$sink getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count} {
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    puts "cts: [$gate getName] moved to the centroid of its $count registers"
+  }
+}
+detailed_placement
+
+# Build the clk and pclk trees. Leaf clusters stay within the fanout limit,
+# and the trunks get a buffer every 250 um. At 100 um the trunk buffers
+# made up most of 2.6 ns of insertion delay. Without non-default rules,
+# because repair after the tree can stop on them (ODB-0445).
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
@@ -38,14 +65,12 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
 
 # Drive each trunk from a strong buffer at its pin. The tree builder puts its
 # root at the middle of the sinks, so the port's own driver would otherwise
 # charge the whole trunk from the south edge.
-set block [ord::get_db_block]
 foreach clock {clk pclk} {
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set core [$block getCoreArea]
@@ -59,12 +84,15 @@ foreach clock {clk pclk} {
 estimate_parasitics -placement
 detailed_placement
 
-# Clock the SRAMs ahead of their registers
+# Hang the SRAMs on the built tree ahead of their registers. The tree
+# builder balances them against the registers with chains of up to twenty
+# delay buffers, which are removed.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/scripts/sram_clock.tcl
-tap_sram_clocks $sram_clock_lead
+set sram_clocks [detach_sram_clocks]
+remove_unloaded_buffers
+attach_sram_clocks $sram_clocks $sram_clock_lead
 detailed_placement
 
 # Count port budgets from the built tree

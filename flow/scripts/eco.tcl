@@ -6,9 +6,12 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
-# Read the routed layout at both corners
+# Read this round's layout at both corners
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set round $::env(ECO_ROUND)
 source $::env(FLOW_DIR)/scripts/corners.tcl
-read_db $build/8_route.odb
+read_db $input.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
 source $platform_dir/setRC.tcl
@@ -20,8 +23,8 @@ set block [ord::get_db_block]
 remove_fillers
 
 # Annotate both corners with the routed wires, extracted beforehand
-read_spef -corner slow $build/8_route_slow.spef
-read_spef -corner fast $build/8_route_fast.spef
+read_spef -corner slow ${input}_slow.spef
+read_spef -corner fast ${input}_fast.spef
 
 # Report timing by corner with a stage label
 proc report_corners {file label} {
@@ -32,14 +35,14 @@ proc report_corners {file label} {
     set hold [sta::format_time [sta::worst_slack_scene $scene min] 3]
     set tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3]
     puts $timing "$corner setup_wns $setup tns $tns hold_wns $hold"
-    puts "eco: $label, $corner corner, setup $setup ns (tns $tns), hold $hold ns"
+    puts "eco: round $::round, $label, $corner corner, setup $setup ns (tns $tns), hold $hold ns"
   }
   close $timing
 }
 
-report_corners $reports/eco_before_timing.txt "before"
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_hold_before.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_setup_before.txt
+report_corners $reports/eco_${round}_before_timing.txt "before"
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_${round}_hold_before.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_${round}_setup_before.txt
 
 # Repair only where the extracted wires show a miss. The ECO route runs
 # global routing over the whole block again, which on the signoff-1 layout
@@ -48,10 +51,29 @@ set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 with_output_to_variable checks "report_check_types -max_slew -max_capacitance -max_fanout -violators"
 set electrical [regexp -all {\(VIOLATED\)} $checks]
-puts "eco: before, $electrical slew, capacitance and fanout violations"
+puts "eco: round $round, before, $electrical slew, capacitance and fanout violations"
+
+# Stop when a round gained nothing on the last round's extracted figures
+set figures [open $reports/eco_${round}_figures.txt w]
+puts $figures "$setup_worst $hold_worst $electrical"
+close $figures
+set stalled 0
+if {$round > 1} {
+  set last [open $reports/eco_[expr {$round - 1}]_figures.txt]
+  lassign [read $last] last_setup last_hold last_electrical
+  close $last
+  if {$setup_worst < $last_setup + 0.005 && $hold_worst < $last_hold + 0.005 && $electrical >= $last_electrical} {
+    set stalled 1
+  }
+}
 if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
-  puts "eco: no timing or electrical miss, the routed layout is kept"
+  set status clean
+  puts "eco: round $round, no timing or electrical miss, the routed layout is kept"
+} elseif {$stalled} {
+  set status stalled
+  puts "eco: round $round, no gain on round [expr {$round - 1}], the routed layout is kept"
 } else {
+  set status repaired
   # Note every cell's master and place, and every net's pins, before the edits
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -139,24 +161,24 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
     }
   }
   puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
   set_routing_layers -signal Metal1-$max_signal_layer
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/eco_${round}_drc.rpt -verbose 1
 
   # Repair the antennas that the rerouted nets break, as after detailed
   # routing. signoff-3 found one such net after an ECO route without it.
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    incr round
+  set antenna_round 0
+  while {[check_antennas] && $antenna_round < 3} {
+    incr antenna_round
     repair_antennas $antenna_diode
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/eco_${round}_drc.rpt -verbose 1
   }
-  puts "eco: $round rounds of antenna repair"
+  puts "eco: $antenna_round rounds of antenna repair"
 
   # Count the router's violations
   set violations 0
-  if {[file exists $reports/eco_drc.rpt]} {
-    set drc [open $reports/eco_drc.rpt]
+  if {[file exists $reports/eco_${round}_drc.rpt]} {
+    set drc [open $reports/eco_${round}_drc.rpt]
     foreach line [split [read $drc] "\n"] {
       if {[string match "violation type*" $line]} {
         incr violations
@@ -168,7 +190,7 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
   puts $summary "router_violations $violations"
   close $summary
   puts "eco: $violations violations after the ECO route"
-  check_antennas -report_file $reports/eco_antennas.txt
+  check_antennas -report_file $reports/eco_${round}_antennas.txt
 }
 
 # Fill the gaps in the rows with plain fill cells, because decap cells break M1.b
@@ -177,6 +199,9 @@ global_connect
 source $::env(FLOW_DIR)/scripts/check_supplies.tcl
 
 # Write the layout before extraction, which drops the router's patches
-write_db $build/final.odb
-write_def $build/final.def
-puts "eco: final.odb and final.def written"
+write_db $output.odb
+write_def $output.def
+set done [open $output.status w]
+puts $done $status
+close $done
+puts "eco: round $round $status, [file tail $output].odb written"

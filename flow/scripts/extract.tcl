@@ -11,9 +11,9 @@ define_process_corner -ext_model_index 0 nominal
 # Extract once for each corner and scale the capacitance to it. The kit's
 # rules are nominal, and its min and max rule sets lie 12% either side.
 set stem $::env(EXTRACT_STEM)
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
   extract_parasitics -ext_model_file $rcx_rules
   adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef ${stem}_$corner.spef
 }
-puts "extract: [file tail $stem] written at the slow and fast corners"
+puts "extract: [file tail $stem] written at the slow, typical and fast corners"

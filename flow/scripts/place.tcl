@@ -47,6 +47,13 @@ foreach lower $macros {
 # Place globally
 global_placement -density $place_density -timing_driven -skip_io
 
+# Bring the SRAM pin cells to the pins. The channels are kept empty while
+# placing globally, so their capture registers and drivers would otherwise
+# sit at the channel mouths, up to 400 um from the farthest pin, over the
+# SRAM limits on output load and input slew.
+source $::env(FLOW_DIR)/scripts/sram_pins.tcl
+place_sram_pin_cells
+
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scripts/stitch.tcl
 

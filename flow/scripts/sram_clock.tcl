@@ -1,49 +1,24 @@
-# SRAM clock taps
+# SRAM clocks
 
-# Move each SRAM clock pin up its branch of the tree to the last net whose
-# arrival at the slow corner is at least sram_clock_lead before the earliest
-# register clock, and remove the delay buffers that this leaves unloaded. The
-# tree builder balances the SRAMs against the registers with chains of up to
-# twenty buffers, which gives their inputs about 1 ns of hold to repair and
-# takes the same from the read paths.
-proc tap_sram_clocks {lead} {
+# Disconnect every SRAM clock pin and return the SRAMs with their clock nets
+proc detach_sram_clocks {} {
   global sram_master
-  set block [ord::get_db_block]
-  set earliest 1e9
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[sta::is_clock $pin] && [string match sg13g2_sdf* [get_property [$pin instance] ref_name]] &&
-        [get_full_name [get_property $pin clocks]] eq "clk"} {
-      set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
-    }
-  }
-  set target [expr {$earliest - $lead}]
-  puts "cts: earliest register clock [format %.3f $earliest] ns, SRAM clocks tapped at [format %.3f $target] ns or earlier"
-  foreach inst [$block getInsts] {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
       continue
     }
     set iterm [$inst findITerm A_CLK]
-    set net [$iterm getNet]
-    set before [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      if {[get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise] <= $target} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$net ne [$iterm getNet]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    set after [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
-    puts "cts: [$inst getName] clock from [format %.3f $before] to [format %.3f $after] ns on [$net getName]"
+    lappend detached [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
   }
+  puts "cts: [llength $detached] SRAM clock pins taken off the tree"
+  return $detached
+}
 
-  # Remove the buffers left without loads, stage by stage
+# Remove the buffers left without loads, stage by stage
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
   set removed 0
   set found 1
   while {$found} {
@@ -62,4 +37,116 @@ proc tap_sram_clocks {lead} {
     }
   }
   puts "cts: $removed clock buffers left without loads removed"
+}
+
+# List the nets of a clock tree ahead of its gates, with the arrival and the
+# place of their drivers at the slow corner
+proc ungated_tree_nets {net} {
+  set nets {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set box [$inst getBBox]
+      lappend nets [list $output [get_property [get_pins [$inst getName]/X] arrival_max_rise] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend queue $output
+    }
+  }
+  return $nets
+}
+
+# Hang each SRAM on the nearest ungated net of the built tree whose arrival is
+# from lead + 0.4 to lead + 0.1 ns before the earliest register clock, through
+# a buffer of its own at that net's driver. The lead keeps the read path's
+# clock early without giving the capture registers hold to repair, and the
+# buffer keeps the SRAM's wire off the tree net.
+proc attach_sram_clocks {srams lead} {
+  global cts_root_buffer sram_clock_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  estimate_parasitics -placement
+  set earliest 1e9
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[sta::is_clock $pin] && [string match sg13g2_sdf* [get_property [$pin instance] ref_name]] &&
+        [get_full_name [get_property $pin clocks]] eq "clk"} {
+      set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set target [expr {$earliest - $lead}]
+  puts "cts: earliest register clock [format %.3f $earliest] ns, SRAM clocks aimed at [format %.3f [expr {$target - 0.15}]] to [format %.3f $target] ns"
+
+  set candidates [ungated_tree_nets [[$block findBTerm clk] getNet]]
+  if {![llength $candidates]} {
+    error "cts: no buffered net on the clk tree to hang the SRAMs on"
+  }
+  set index 0
+  foreach sram $srams {
+    lassign $sram name original
+    set iterm [[$block findInst $name] findITerm A_CLK]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Estimate the SRAM's arrival from each net at 0.15 ns a branch stage,
+    # and take the nearest net that lands in the window, else the one that
+    # lands closest before it
+    set best ""
+    set best_score 1e18
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set estimate [expr {$arrival + 0.15 * max(1, int(ceil($distance / $sram_clock_reach)))}]
+      if {$estimate > $target} {
+        continue
+      } elseif {$estimate >= $target - 0.15} {
+        set score $distance
+      } else {
+        set score [expr {1e6 + ($target - $estimate) * 1e6}]
+      }
+      if {$score < $best_score} {
+        set best_score $score
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no tree net early enough for $name"
+    }
+    lassign $best net arrival x y
+
+    # Run a branch of buffers from that net's driver to the pin, one every
+    # sram_clock_reach, so that no wire on it is longer
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set stages [expr {max(1, int(ceil($distance / $sram_clock_reach)))}]
+    set driver_net $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set fraction [expr {double($stage) / $stages}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] "sram_clock_buffer_${index}_$stage"]
+      $buffer setLocation [expr {round($x + ($pin_x - $x) * $fraction)}] [expr {round($y + ($pin_y - $y) * $fraction)}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block "sram_clock_${index}_$stage"]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm X] connect $branch
+      set driver_net $branch
+    }
+    $iterm connect $driver_net
+    incr index
+    puts "cts: $name clocked from [$net getName] at [format %.3f $arrival] ns through $stages buffers over [format %.0f $distance] um"
+  }
+
+  estimate_parasitics -placement
+  foreach sram $srams {
+    set name [lindex $sram 0]
+    puts "cts: $name clock arrives at [format %.3f [get_property [get_pins $name/A_CLK] arrival_max_rise]] ns"
+  }
 }
