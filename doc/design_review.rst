@@ -3,8 +3,9 @@ Design review
 =============
 
 Each finding below is a failing case found in the review of the plan, with the change made and the
-test or run that covers it. The cases S1 to S5 come from a second review of the plan. Test names
-are the testbench's runs (``+test=NAME``).
+test or run that covers it. The cases S1 to S5 come from a second review of the plan, and C1 to C4
+from the review of the pipeline change after RTL freeze (see below). Test names are the
+testbench's runs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,48 @@ are the testbench's runs (``+test=NAME``).
      - held data registers have no reset and load only while request and acknowledge are both
        low; only the handshake control flops are reset
      - ``reset_pclk``, ``reset_clk``; crossings check of the sign-off tool
+   * - C1
+     - No test raises ``power_hold``: a copy that clocks the power unit's new input register on
+       ``clk`` instead of its gated clock passes all 11 testbench runs, and fails from gate 0 in a
+       run that refuses half of the spectrum writes
+     - minor
+     - none in the RTL, which is correct; the hold cannot rise at one fit lane under the admission
+       rule, so only a run that forces refusals can show it
+     - open: no such run in the testbench; the reviewer's scratch runs with refused writes matched
+       the unchanged RTL bit for bit
+   * - C2
+     - The FFT section said that ``power_hold_next`` follows from the queue count alone; with
+       three entries, an arrival and no write it is already 1
+     - minor
+     - the text gives both terms
+     - FFT section
+   * - C3
+     - README and run records still gave the figures and freeze commit from before the change
+     - minor
+     - renewed with the release run
+     - README, runs/runs.rst
+   * - C4
+     - The latency table's F row named the last spectrum write, which comes two cycles before the
+       264 cycles that it gives
+     - minor
+     - the row names the power unit's gate result
+     - system section
+
+Review of the pipeline change
+=============================
+
+After RTL freeze the release timing reports called for two RTL changes: a register at the power
+unit's end of the FFT-to-power transfer (one cycle more per gate) and the filter's notch test and
+fill select decoded a cycle ahead (no change of any output in any cycle). A reviewer who had no
+part in them, given the requirements, the specification and the change, tried to break them
+against the admission rule, the last-stage hold, the latency bound and the resets. The filter
+change was proved equivalent to the old filter over every signal for FIT_LANES 1 to 4 by
+induction, and a copy with a wrong lane position failed the same proof. The power unit was
+simulated against the unchanged RTL with spectrum writes refused at random rates from 1 in 20 to
+9 in 10, in 24 fixed patterns and in 250 refusal windows starting at every cycle from 1 to 50 after
+``power_active`` rises, and with ``rst_n`` falling during a hold. Every run matched the unchanged
+RTL in every spectrum write, peak, outside sum and exponent, with exactly 32 arrivals per gate
+and no queue overflow. The bound is 6 + 264 + 32 + 381 + 61 = 744 cycles, and the testbench
+measures 635 in the workload, 711 over all runs and 390 cycles per gate. The admission threshold
+of 263 stays one below the FFT's shortest time of 264, which is safe and costs one cycle a gate.
+Static timing of the new paths was not part of the review.

@@ -392,8 +392,9 @@ are in flight between the engine and the queue (the engine's output register, th
 and the two square stages), and all of them stop with the hold in the same cycle as the engine's
 datapath. A butterfly enters the queue only in a cycle without the hold, that is with at most
 three entries, so the queue never overflows and no butterfly is lost or taken twice.
-``power_hold`` and ``power_hold_next`` follow from the queue count alone, so the engine's request
-side stops one cycle ahead of its datapath as before the stall.
+``power_hold`` is the queue count at four. ``power_hold_next`` is the count that this cycle's
+arrival and write leave, at four, so the engine's request side stops one cycle ahead of its
+datapath as before.
 
 .. list-table::
    :header-rows: 1

@@ -22,8 +22,8 @@ filter, and its latency is bounded by the sum of the unit budgets.
      - landing, window pipeline and output registers
      - 6
    * - F
-     - FFT, from the handoff to the last spectrum write, without stall, the power unit's input
-       register included
+     - FFT, from the handoff to the power unit's gate result, one cycle after the last spectrum
+       write, without stall, the power unit's input register included
      - 264
    * - S
      - stall of the last FFT stage by the filter's reads, worst case
