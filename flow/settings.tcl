@@ -67,8 +67,6 @@ set sram_strap_pitch 20.0
 
 # Placement
 set place_density 0.60
-# Longest wire that one driver takes, in um
-set max_wire_length 400
 # Buffer that drives each SRAM input from its pin edge
 set sram_pin_buffer sg13g2_buf_4
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -76,6 +74,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Clock tree, within the kit's fanout limit of 8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+set cts_leaf_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 250

@@ -54,8 +54,10 @@ foreach gate [$block getInsts] {
 }
 detailed_placement
 
-# Build the clk and pclk trees. Leaf clusters stay within the fanout limit,
-# and the trunks get a buffer every 250 um. At 100 um the trunk buffers
+# Build the clk and pclk trees. Leaf clusters stay within the fanout limit
+# and take a buf_8 each, without dummy loads, which saved 43,000 um2 of
+# buf_16 leaves and loads on the signoff-2 placement for 0.05 ns less skew.
+# The trunks get a buffer every 250 um. At 100 um the trunk buffers
 # made up most of 2.6 ns of insertion delay. Without non-default rules,
 # because repair after the tree can stop on them (ODB-0445).
 clock_tree_synthesis \
@@ -65,6 +67,8 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
+  -sink_clustering_buffer $cts_leaf_buffer \
+  -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -104,7 +108,7 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/cts_hold_
 # Repair slew on the moved nets, setup on the worst endpoints by sizing, then
 # hold at both corners with a margin. Setup repair with buffering strings
 # chains of single-load buffers here as at placement.
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -repair_tns $setup_repair_tns -skip_buffering -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 

@@ -71,10 +71,12 @@ if {$unchecked} {
   error "place: the constraints leave endpoints unchecked"
 }
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports and repair slew, capacitance and fanout. The data slew
+# limit of the flow constraints sets the wire lengths. A 400 um wire limit
+# on top of it added 16,800 um2 of buffers for the same slack.
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 
 # Find the landing flops, the ready flop and the cells between them and the pins
 set stream_inputs [get_ports -filter "direction == input" dwell_*]
