@@ -132,7 +132,7 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb $(HASH)/route.sha1
 # Repair timing on the extracted wires in rounds, each on the wires that the
 # round before routed, until nothing is missed, a round gains nothing or
 # ECO_ROUNDS have run. Then write the final database and DEF.
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 5
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb $(HASH)/eco.sha1
 	@input=$(BUILD_DIR)/8_route; round=1; \
