@@ -67,6 +67,8 @@ set sram_strap_pitch 20.0
 
 # Placement
 set place_density 0.60
+# Longest wire that one driver takes, in um
+set max_wire_length 400
 # Buffer that drives each SRAM input from its pin edge
 set sram_pin_buffer sg13g2_buf_4
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

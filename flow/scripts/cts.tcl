@@ -108,7 +108,7 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/cts_hold_
 # Repair slew on the moved nets, setup on the worst endpoints by sizing, then
 # hold at both corners with a margin. Setup repair with buffering strings
 # chains of single-load buffers here as at placement.
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns $setup_repair_tns -skip_buffering -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 

@@ -70,7 +70,7 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 # usage of 65,526), so the second route is a full one.
 estimate_parasitics -global_routing
 puts "grt: before repair, setup [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns $setup_repair_tns -skip_buffering -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -71,12 +71,13 @@ if {$unchecked} {
   error "place: the constraints leave endpoints unchecked"
 }
 
-# Buffer the ports and repair slew, capacitance and fanout. The data slew
-# limit of the flow constraints sets the wire lengths. A 400 um wire limit
-# on top of it added 16,800 um2 of buffers for the same slack.
+# Buffer the ports and repair slew, capacitance and fanout. The 400 um wire
+# limit costs about 17,000 um2 of buffers, but without it the wires that
+# placement estimates at the 0.75 ns slew limit were extracted at up to
+# 1.66 ns after routing (479 nets against 73).
 estimate_parasitics -placement
 buffer_ports
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 
 # Find the landing flops, the ready flop and the cells between them and the pins
 set stream_inputs [get_ports -filter "direction == input" dwell_*]
