@@ -25,6 +25,11 @@ if {$revision ni {base narrow}} {
 }
 set utilization 0.50
 set aspect_ratio 1.3
+# Base core, sized at RTL freeze for 50% utilization of the frozen netlist
+# and a 1.3 : 1 die (2000.64 x 1538.46 um), and fixed since, in whole sites
+# and rows
+set base_core_width 1940.16
+set base_core_height 1477.98
 # A multiple of both the site width and the row height
 set ring_margin 30.24
 # The narrow revision gives up this share of the base core width, in whole sites

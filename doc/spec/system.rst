@@ -195,8 +195,9 @@ Floorplan
 =========
 
 The die is a rectangle 1.3 times as wide as it is tall. The core is the die less an even margin
-for the power ring, and is sized at synthesis so that the standard cells and the eight macros
-fill 50% of it. Data flows west to east along the middle of the core.
+for the power ring. It was sized at RTL freeze so that the standard cells and the eight macros
+of the frozen netlist filled 50% of it, and it has been fixed since: a later change of cell area
+moves the utilization, not the outline. Data flows west to east along the middle of the core.
 
 .. list-table::
    :header-rows: 1
@@ -260,12 +261,12 @@ of the core, and the die is no longer 1.3 times as wide as tall. West, north and
 every macro keep their base coordinates, and the east pins move west with the edge in the same
 order and at the same pitch.
 
-Both outlines come from one derivation in the floorplan script. The base core is sized from the
-synthesized area first, and the narrow revision then loses the strip on its east side, so the two
-agree to the database unit. The strip is rounded up to whole sites (0.48 um), which keeps the
-rows whole and gives the product generator at least its eleventh. The figures below were
-measured on the floorplans of the current netlist, with 1,038,118 um2 of standard cells and
-395,908 um2 of macros.
+Both outlines come from one derivation in the floorplan script. The base core is the fixed one,
+and the narrow revision loses the strip on its east side, so the two agree to the database unit.
+The strip is rounded up to whole sites (0.48 um), which keeps the rows whole and gives the
+product generator at least its eleventh. The utilization figures below were measured on the
+floorplans of the netlist at RTL freeze, with 1,038,118 um2 of standard cells and 395,908 um2 of
+macros. The power unit's input register adds about 5,000 um2.
 
 .. list-table::
    :header-rows: 1

@@ -33,19 +33,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the base core for the target utilization and the die for its aspect
-# ratio. The die is 1.3 times as wide as tall and the core is the die less
-# the ring margin on every side, so solve (1.3 H - 2m)(H - 2m) = core area
-# for H.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# Take the base core that was fixed at RTL freeze. A change of cell area
+# since then moves the utilization, not the outline.
 set m $ring_margin
-set a $aspect_ratio
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {round(($a * $die_height - 2.0 * $m) / 0.48) * 0.48}]
-set core_height [expr {round(($die_height - 2.0 * $m) / 3.78) * 3.78}]
-puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
+set core_width $base_core_width
+set core_height $base_core_height
+puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, base core utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 
 # Size the east strip from the base core. Round it up to whole sites, so
 # that the product generator gets at least one eleventh and rows stay whole.
