@@ -73,13 +73,15 @@ $(HASH)/eco.sha1: $(HASH)/route.sha1
 $(HASH)/gds.sha1: $(HASH)/eco.sha1
 
 # The narrow revision stitches the base's scan chains in their order, so
-# its placement reruns when that order changes
+# its placement reruns when that order changes. The base's placement is
+# brought up to date first, because an older chain order names older flops.
+# BASE_PLACED=1 skips that where the base was just placed.
 SCAN_CHAINS := $(BASE_BUILD_DIR)/reports/scan_chains.txt
 export SCAN_CHAINS
 ifeq ($(REVISION),narrow)
 place_inputs += $(SCAN_CHAINS)
 $(HASH)/place.sha1: $(SCAN_CHAINS)
-$(SCAN_CHAINS):
+$(SCAN_CHAINS): $(if $(BASE_PLACED),,FORCE)
 	$(MAKE) REVISION=base BUILD_DIR=$(BASE_BUILD_DIR) place
 endif
 
@@ -365,7 +367,7 @@ ci-early: $(BUILD_DIR)/5_place.odb
 # the end if any part failed. The sign-off configurations read the default
 # build folders.
 signoff_base := REVISION=base BUILD_DIR=$(BASE_BUILD_DIR) VIEWS_DB=$(BASE_BUILD_DIR)/final.odb
-signoff_narrow := REVISION=narrow BUILD_DIR=$(NARROW_BUILD_DIR) VIEWS_DB=$(NARROW_BUILD_DIR)/final.odb
+signoff_narrow := REVISION=narrow BUILD_DIR=$(NARROW_BUILD_DIR) VIEWS_DB=$(NARROW_BUILD_DIR)/final.odb BASE_PLACED=1
 signoff_steps := final check-floorplan own-checks views check-views
 
 .PHONY: signoff-build-base signoff-build-narrow signoff-run-base signoff-run-narrow

@@ -2,22 +2,130 @@
 Integration notes
 =================
 
-Fonyod-MEP is delivered as a hard macro, ``fonyod_mep``, for the radar processor's top level.
-This page tells you what the top level must provide and what it gets. The ports and registers
-are described in the interface description (*Fonyod-MEP interface*), and the block's budgets in
-the specification (*Fonyod-MEP specification*, sections Timing budgets and Floorplan).
+Fonyod-MEP is delivered as a hard macro, ``fonyod_mep``, for the radar processor's top level, in
+two outline revisions. The base revision is the block as first planned. The narrow revision
+gives a full-height strip of its east edge to the product generator, which grows in the next
+stepping. This page tells you what the top level must provide and what it gets. The ports and
+registers are described in the interface description (*Fonyod-MEP interface*), and the block's
+budgets in the specification (*Fonyod-MEP specification*, sections Timing budgets and
+Floorplan).
+
+Outline revisions
+=================
+
+Both revisions hold the same netlist logic, the same ports and the same eight scan chains in
+the same order, and both are held to the same sign-off targets. They differ in their outline
+and east pin positions, and in what the layout may change: placement, sizing, buffering and the
+clock tree. Their timing models, parasitics and netlists are therefore written from each
+revision's own layout and must not be mixed. Both carry the cell name ``fonyod_mep``, so you
+take every view of one revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Base
+     - Narrow
+   * - die
+     - 2000.64 x 1538.46 um
+     - 1824.00 x 1538.46 um
+   * - core, inside a 30.24 um ring margin
+     - 1940.16 x 1477.98 um
+     - 1763.52 x 1477.98 um
+   * - east strip (368 sites)
+     - 176.64 um from x = 1793.76 um, free of macros and of north and south pins
+     - removed
+   * - utilization at the floorplan
+     - 50%
+     - 55%
+   * - build folder
+     - ``build/fonyod_mep``
+     - ``build/fonyod_mep_narrow``
+   * - sign-off configuration
+     - ``signoff/fonyod_mep.toml``
+     - ``signoff/fonyod_mep_narrow.toml``
+
+The die's lower left corner is at (0, 0) in both. Every macro keeps its base place, because
+none lies in the strip. The narrow revision's sign-off holds its final netlist logic, ports and
+pin order to the base's final layout.
+
+You build the narrow revision by adding ``REVISION=narrow`` to any stage target. Its place stage
+stitches the scan chains in the order that the base's place stage wrote to
+``build/fonyod_mep/reports/scan_chains.txt``, and fails if a flop is missing from that list or
+extra. Make brings the base's placement up to date first, and places the narrow revision again
+whenever the content of that file changes. ``make signoff`` builds and signs off both revisions.
+
+Pins
+====
+
+Every signal pin is a 0.3 x 1.0 um rectangle on the die edge. The east pins sit at the same
+heights in both revisions and move west with the edge by exactly the strip width. Every west,
+north and south pin has the same coordinates in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 10 10 42
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Pitch
+     - Centres
+   * - west
+     - ``dwell_*``
+     - 48
+     - Metal3
+     - 3.36 um
+     - x = 0.15 um, y = 690.48 to 848.40 um
+   * - east
+     - ``mom_*``
+     - 78
+     - Metal3
+     - 3.36 um
+     - x = 2000.49 um (base) or 1823.85 um (narrow), y = 640.08 to 898.80 um
+   * - north
+     - ``apb_*``
+     - 81
+     - Metal2
+     - 2.88 um
+     - y = 1537.96 um, x = 76.80 to 307.20 um
+   * - south
+     - clocks, resets, scan, ``irq``
+     - 23
+     - Metal2
+     - 2.88 um
+     - y = 0.50 um, x = 249.60 to 307.20 um, and ``clk`` and ``rst_n`` at x = 785.28 and
+       788.16 um
+
+The pin list view (``fonyod_mep_pins.csv``, below) gives every pin's centre and size. You can
+regenerate the table above from it, for example with
+``awk -F, '$3 == "east"' build/fonyod_mep_narrow/views/fonyod_mep_pins.csv``.
+
+``make compare-pins`` writes the pin lists of both revisions from their final databases and
+fails unless the pin sets, directions and edges are equal, every west, north and south pin keeps
+its layer, size and coordinates, and every east pin keeps its layer, size and height at exactly
+the recorded strip width further west, in the base order and pitch. It also holds the narrow die
+to the base die less the strip. Each edge gets its own verdict line.
+``make compare-pins-selftest`` shows it failing on a narrow list with one north pin moved by a
+track, with two east pins swapped, and with the east pins one site too far west.
 
 Views
 =====
 
-``make views`` writes the hand-off views from the routed database into
-``build/fonyod_mep/views/``, and ``make check-views`` reads them back. The GDS is written by
-``make final`` as ``build/fonyod_mep/final.gds``. To write the views from another routed
-database, such as a released one, name it in ``VIEWS_DB`` and give the views a folder of your
-own. Make then leaves that database alone instead of rebuilding it from its stages::
+``make views`` writes the hand-off views from the routed database of the base revision into
+``build/fonyod_mep/views/``, and ``make views REVISION=narrow`` those of the narrow revision into
+``build/fonyod_mep_narrow/views/``. ``make check-views`` reads them back, with ``REVISION``
+chosen the same way. The GDS is written by ``make final`` as ``final.gds`` in the build folder.
+To write the views from another routed database, such as a released one, name it in
+``VIEWS_DB`` and give the views a folder of your own. Make then leaves that database alone
+instead of rebuilding it from its stages::
 
    make views BUILD_DIR=/path/to/folder VIEWS_DB=/path/to/release/final.odb
    make check-views BUILD_DIR=/path/to/folder
+
+Add ``REVISION=narrow`` to both for a narrow database.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +149,9 @@ own. Make then leaves that database alone instead of rebuilding it from its stag
    * - ``fonyod_mep_func.sdc``, ``fonyod_mep_shift.sdc``
      - the constraints of each mode as read on the routed block
    * - ``fonyod_mep_pins.csv``
-     - one row per signal pin with its name, direction, edge, layer and the x and y of its
-       centre in um, edge by edge (west, north, east, south), west and east from south to
-       north, north and south from west to east
+     - one row per signal pin with its name, direction, edge, layer, the x and y of its centre
+       and its width and height in um, edge by edge (west, north, east, south), west and east
+       from south to north, north and south from west to east
 
 Every timed view exists at the three corners below. The fast views take the SRAM at -55 °C,
 because the kit has no SRAM Liberty at -40 °C.
@@ -98,7 +206,11 @@ clock tree against those figures. The port budgets under Port timing count from 
 arrival at the block's registers, and the large hold values at the pins below assume that
 balance.
 
-.. list-table:: Port timing in the models written from the signoff-1 layout (ns)
+The figures below come from the base revision's signoff-1 layout. The narrow revision's models
+are written from its own layout in the same way, and its figures differ with its placement and
+clock tree.
+
+.. list-table:: Port timing in the base models written from the signoff-1 layout (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -156,24 +268,33 @@ clock pin is written out as ``-reference_pin``, and the files need no helper scr
 reference pin belongs to this layout, and the SDC must be written again whenever the block is
 routed again.
 
-Figures from the SRAM Liberty
------------------------------
+What the views rest on
+----------------------
+
+The LEF, the pin list and the netlists are written from the routed database and describe the
+layout exactly. The SPEF comes from the block's own routing and stops at the SRAM pins. The
+timing models, the SDC views and any flat timing that you run from the netlist and the SPEF
+take the SRAMs from the kit's Liberty (revision 1.0.0), which is a characterized model of the
+macro and not an extraction of its layout. The SRAM figures below, and every fast-corner figure
+that includes an SRAM, are therefore estimates. The fast ones are also taken at -55 °C instead
+of -40 °C.
 
 Every SRAM input comes from a register and every SRAM output goes into a register. No port arc
 of the models passes through an SRAM, and the SRAM's Liberty enters them only as the load of
-its clock pins on the clock tree. The kit's SRAM Liberty (revision 1.0.0) sets the block's
-internal read paths instead. Its clock-to-output of ``A_DOUT`` at the routed load is 5.25 ns at
-slow, 3.12 ns at typical and 1.92 ns at fast, which is 70% of the 7.5 ns ``clk`` period at the
-slow corner. If you time the block flat from the netlist and the SPEF, these figures come
-straight from that file.
+its clock pins on the clock tree. The SRAM's Liberty sets the block's internal read paths
+instead. Its clock-to-output of ``A_DOUT`` at the routed load of the base layout is 5.25 ns at
+slow, 3.12 ns at typical and 1.92 ns at fast (estimates), which is 70% of the 7.5 ns ``clk``
+period at the slow corner.
 
 Checking the views
 ------------------
 
 ``make check-views`` fails when a view is missing or empty, when the LEF, a Liberty model or
 the pin list lacks a port of the netlist, when the slowest clock-to-output is not shortest at
-fast and longest at slow, when a connected driver has no parasitics in a SPEF, or when an SDC
-view names an object that the netlist does not have. ``make check-views-selftest`` shows it
+fast and longest at slow, when a connected driver has no parasitics in a SPEF, when an SDC
+view names an object that the netlist does not have, or when a pin of the list does not lie on
+its edge of the LEF outline. The last catches a pin list and an abstract of different
+revisions. ``make check-views-selftest`` shows it
 failing on a copy of the views whose LEF has lost the pin ``dwell_last``.
 
 Clocks and resets
@@ -192,9 +313,14 @@ chain 7 by ``pclk``.
 Power
 =====
 
-The block's VDD and VSS pins are its vertical TopMetal1 straps. Connect them from your TopMetal2
-grid with vias down to TopMetal1 wherever the straps cross. The block draws nothing on TopMetal2.
-Its static IR drop is held to 3% of the supply, fed at these pins, and your grid's drop adds to it.
+The block's VDD and VSS pins are its vertical TopMetal1 straps at a pitch of 75.6 um, and the
+east and west sides of its TopMetal1 ring. Connect them from your TopMetal2 grid with vias down
+to TopMetal1 wherever your lines cross them. The block draws nothing on TopMetal2, so the whole
+layer is yours. The narrow revision's straps lie at the base's x positions, and its ring's east
+side moves west with the edge by the strip width, so a TopMetal2 grid that serves the base
+serves the narrow revision too where it reaches the block. The LEF of each revision gives the
+exact shapes. The static IR drop is held to 3% of the supply, fed at these pins, and your grid's
+drop adds to it.
 
 Port timing
 ===========
@@ -204,11 +330,3 @@ corner-turn controller and its protocol allows no retiming stage. Place the bloc
 corner-turn controller's flops drive ``dwell_*`` through no more delay than 4.9 ns, and capture
 ``dwell_ready`` within the same budget. The moment port gives you 3.4 ns outside the block in
 each direction, and the APB port 10 ns against ``pclk``.
-
-Narrow revision
-===============
-
-A second revision of the block gives up a full-height strip of one eleventh of the core width at
-its east edge to the product generator. Its west, north and south pins keep their coordinates,
-and the east pins move west with the edge in the same order and at the same pitch, so the top
-level only moves the east-edge connections.

@@ -11,6 +11,17 @@ gds = "build/fonyod_mep_narrow/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Netlist logic, ports and pin order of the base outline's final layout.
+# Sizing, buffering and the clock tree may change, so netlist and
+# clock_tree are not kept. The outline and the placement change with the
+# strip. Pin shapes are not kept either, because the east pins move west
+# with the edge. make compare-pins holds every west, north and south pin to
+# its base coordinates and shape, and the east pins to their base shape
+# and pitch at exactly the strip width further west.
+[frozen]
+start = "build/fonyod_mep/final.odb"
+keep = ["ports", "logic", "pin_order"]
+
 # Functional mode and scan shift
 [[mode]]
 name = "func"
@@ -48,13 +59,6 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regs.error_count[3]"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flop of the pclk scan chain drives scan_out[7], which the tester reads only in shift mode"
 
 # Read data above the widest register
 [[allow]]

@@ -132,10 +132,40 @@ set channel [open $views/${design}_pins.csv]
 set lines [split [string trim [read $channel]] "\n"]
 close $channel
 set listed [lmap line [lrange $lines 1 end] { lindex [split $line ,] 0 }]
-verdict "pin list header" [expr {[lindex $lines 0] eq "pin,direction,edge,layer,x_um,y_um"}] [lindex $lines 0]
+verdict "pin list header" [expr {[lindex $lines 0] eq "pin,direction,edge,layer,x_um,y_um,width_um,height_um"}] [lindex $lines 0]
 verdict "pin list rows" [expr {[llength $listed] == [llength [lsort -unique $listed]]}] \
   "[llength $listed] rows, [expr {[llength $listed] - [llength [lsort -unique $listed]]}] repeated"
 compare_ports "pin list" $listed
+
+# Hold each listed pin to its edge of the abstract, so that the list and the
+# LEF come from the same outline revision
+set lef_units [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+set width [expr {$master eq "NULL" ? 0.0 : [$master getWidth] / $lef_units}]
+set height [expr {$master eq "NULL" ? 0.0 : [$master getHeight] / $lef_units}]
+set off_edge {}
+foreach line [lrange $lines 1 end] {
+  lassign [split $line ,] name direction edge layer x y pin_width pin_height
+  if {![string is double -strict $x] || ![string is double -strict $y] ||
+      ![string is double -strict $pin_width] || ![string is double -strict $pin_height]} {
+    lappend off_edge "$name unparsed"
+    continue
+  }
+  switch $edge {
+    west { set distance [expr {$x - $pin_width / 2.0}] }
+    east { set distance [expr {$width - $x - $pin_width / 2.0}] }
+    north { set distance [expr {$height - $y - $pin_height / 2.0}] }
+    south { set distance [expr {$y - $pin_height / 2.0}] }
+    default {
+      lappend off_edge "$name on no edge"
+      continue
+    }
+  }
+  if {abs($distance) > 0.0005} {
+    lappend off_edge "$name $edge"
+  }
+}
+verdict "pin list outline" [expr {$width > 0.0 && ![llength $off_edge]}] \
+  "[format %.2f $width] x [format %.2f $height] um abstract, [llength $off_edge] pins off their edge[expr {[llength $off_edge] ? " ([lrange $off_edge 0 4])" : ""}]"
 
 # Read each mode's constraints on the netlist
 foreach mode {func shift} {

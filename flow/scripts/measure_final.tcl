@@ -34,17 +34,49 @@ proc verdict {name ok detail} {
   }
 }
 
-# Outline
+# Outline revision
+set recorded [odb::dbStringProperty_find $block revision]
+set recorded_revision [expr {$recorded eq "NULL" ? "none" : [$recorded getValue]}]
+verdict "outline revision" [expr {$recorded_revision eq $revision}] \
+  "measured as $revision, floorplanned as $recorded_revision"
+
+# Strip of one eleventh of the base core width, rounded up to whole sites
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set core_width [expr {[$core dx] / $dbu}]
+set strip_property [odb::dbDoubleProperty_find $block strip_width]
+if {$strip_property eq "NULL"} {
+  set strip_width [expr {ceil($core_width * $strip_fraction / 0.48 - 1e-6) * 0.48}]
+  if {$revision eq "narrow"} {
+    verdict "strip width" 0 "the floorplan recorded no strip width"
+  } else {
+    puts "measure: no strip width recorded, [format %.2f $strip_width] um from the core width"
+  }
+} else {
+  set strip_width [$strip_property getValue]
+  set base_core_width [expr {$core_width + ($revision eq "narrow" ? $strip_width : 0.0)}]
+  set expected [expr {ceil($base_core_width * $strip_fraction / 0.48 - 1e-6) * 0.48}]
+  verdict "strip width" [expr {abs($strip_width - $expected) < 0.001}] \
+    "[format %.2f $strip_width] um [expr {$revision eq "narrow" ? "cut" : "kept free"}], base core [format %.2f $base_core_width] um wide needs [format %.2f $expected]"
+}
+
+# Die aspect of the base outline. The narrow die is measured with the
+# strip given back, because only the strip may make it narrower.
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
-set aspect [expr {$die_width / $die_height}]
+if {$revision eq "base"} {
+  set aspect [expr {$die_width / $die_height}]
+  set detail "[format %.2f $die_width] x [format %.2f $die_height] um"
+} else {
+  set aspect [expr {($die_width + $strip_width) / $die_height}]
+  set detail "[format %.2f $die_width] x [format %.2f $die_height] um, [format %.2f [expr {$die_width + $strip_width}]] um wide with the strip"
+}
 verdict "die aspect" [expr {abs($aspect / $aspect_ratio - 1.0) <= 0.01}] \
-  "[format %.2f $die_width] x [format %.2f $die_height] um, ratio [format %.4f $aspect], target $aspect_ratio +-1%"
+  "$detail, ratio [format %.4f $aspect], target $aspect_ratio +-1%"
 
 # Utilization at the start and as routed, fill left out
+set target [expr {100.0 * ($revision eq "narrow" ? $narrow_utilization : $utilization)}]
 set cell_area [odb::dbDoubleProperty_find $block synth_cell_area]
 set macro_area [odb::dbDoubleProperty_find $block synth_macro_area]
 if {$cell_area eq "NULL" || $macro_area eq "NULL"} {
@@ -58,16 +90,22 @@ if {$cell_area eq "NULL" || $macro_area eq "NULL"} {
       set used [expr {$used + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     }
   }
-  verdict utilization [expr {abs($start - 100.0 * $utilization) <= 2.0}] \
-    "[format %.1f $start]% at the floorplan (target [expr {100.0 * $utilization}] +-2), [format %.1f [expr {100.0 * $used / $core_area}]]% as routed"
+  verdict utilization [expr {abs($start - $target) <= 2.0}] \
+    "[format %.1f $start]% at the floorplan (target [format %.0f $target] +-2), [format %.1f [expr {100.0 * $used / $core_area}]]% as routed"
 }
 
-# East strip free of macros and of north and south pins
+# East strip free of macros and of north and south pins. In the narrow
+# revision the core ends where the strip began, and only the ring margin
+# lies east of it.
 set strip_property [odb::dbDoubleProperty_find $block strip_x]
 if {$strip_property eq "NULL"} {
-  set strip_x [expr {([$core xMax] - [$core dx] * $strip_fraction) / $dbu}]
+  set strip_x [expr {[$core xMax] / $dbu - ($revision eq "base" ? $strip_width : 0.0)}]
 } else {
   set strip_x [$strip_property getValue]
+}
+if {$revision eq "narrow"} {
+  verdict "east edge" [expr {abs([$core xMax] / $dbu - $strip_x) < 0.001}] \
+    "core ends at x [format %.2f [expr {[$core xMax] / $dbu}]] um, the base's strip begins at [format %.2f $strip_x] um"
 }
 set in_strip {}
 foreach inst [$block getInsts] {

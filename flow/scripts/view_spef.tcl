@@ -14,5 +14,11 @@ set scale [dict get $view_corners $corner capacitance_scale]
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $rcx_rules
 adjust_rc -cc_factor $scale -gndc_factor $scale
-write_spef $views/${design}_$corner.spef
+set file $views/${design}_$corner.spef
+write_spef $file
+
+# Fail where nothing was written, as on a database without routed wires
+if {![file exists $file] || [file size $file] == 0} {
+  error "spef: no parasitics written for $corner from $::env(VIEWS_DB)"
+}
 puts "spef: $corner with capacitance scaled by $scale written"
