@@ -81,10 +81,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Clock tree, within the kit's fanout limit of 8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set cts_leaf_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 250
+set cts_buffer_distance 200
 set clock_gate_cell sg13g2_slgcp_1
 # Sign-off slew limit at register clock pins, in ns, for the clock report
 set clock_slew_limit 0.15

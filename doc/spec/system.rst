@@ -129,7 +129,7 @@ Clock trees
 Each tree is driven from a strong buffer beside its south pin. Below the root, every unit's
 clock gate is placed at the centroid of its registers and takes its own subtree of
 ``sg13g2_buf_16`` cells, with at most eight loads on any buffer because of the kit's fanout
-limit and a buffer every 250 um on the trunks. With a buffer every 100 um the trunk buffers alone
+limit and a buffer every 200 um on the trunks. With a buffer every 100 um the trunk buffers alone
 made up most of 2.6 ns of insertion delay, and every nanosecond of insertion costs 0.1 ns of setup
 margin under the 5% derate.
 

@@ -54,12 +54,13 @@ foreach gate [$block getInsts] {
 }
 detailed_placement
 
-# Build the clk and pclk trees. Leaf clusters stay within the fanout limit
-# and take a buf_8 each, without dummy loads, which saved 43,000 um2 of
-# buf_16 leaves and loads on the signoff-2 placement for 0.05 ns less skew.
-# The trunks get a buffer every 250 um. At 100 um the trunk buffers
-# made up most of 2.6 ns of insertion delay. Without non-default rules,
-# because repair after the tree can stop on them (ODB-0445).
+# Build the clk and pclk trees. Leaf clusters stay within the fanout limit,
+# and the trunks get a buffer every 200 um. At 100 um the trunk buffers made
+# up most of 2.6 ns of insertion delay, and at 250 um the root of a gated
+# tree drove 16 loads against the kit's limit of 8. buf_8 leaves without
+# dummy loads saved 43,000 um2, but left the pclk root with 32 loads in
+# signoff-4. Without non-default rules, because repair after the tree can
+# stop on them (ODB-0445).
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
@@ -67,8 +68,6 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -sink_clustering_buffer $cts_leaf_buffer \
-  -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
 
