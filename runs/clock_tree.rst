@@ -78,6 +78,13 @@ What was tried
      - SRAMs on their own ``buf_16`` branch, one every 400 um, no ``repair_clock_nets``
      - 1.963 to 2.464
      - 0.500
+   * - cts-13
+     - 200 um
+     - in the tree, taken off after it
+     - at the centroid
+     - as cts-12
+     - 2.115 to 2.626
+     - 0.511
 
 cts-7 gained nothing on cts-6 and doubled the pclk skew (0.42 ns) and the worst clock slew
 (0.71 ns). cts-9 and cts-10 give the same figures, so the place of a clock gate does not change
@@ -101,8 +108,13 @@ a tree net, which was the cause of the 187 ps clock-pin slew in signoff-2::
    cts: u_fft.work1.u_macro clocked from clknet_leaf_1_clk at 1.145 ns through 1 buffers over 261 um
 
 In the area account (runs/area_account.rst), leaf buffers of ``sg13g2_buf_8`` and no dummy
-loads saved 43,000 um2 on the same placement and lowered the skew to 0.44 ns, and the flow takes
-them as well.
+loads saved 43,000 um2 on the same placement and lowered the skew to 0.44 ns, and signoff-4 took
+them as well. Its sign-off then found three tree cells over the kit's fanout limit of 8: the pclk
+root with 32 loads and two gated roots with 16. cts-6, cts-12 and place-6, all at 250 um, also
+had a gated root with 16 loads; signoff-2 at 100 um had none. The flow now takes cts-13: a trunk
+buffer every 200 um, at which the fanout limit held at every root, with
+``buf_16`` leaves and dummy loads. On the signoff-2 placement no tree cell drives more than 8
+loads, and the worst clock slew at slow is 0.25 ns, against 0.39 to 0.52 ns at 250 um.
 
 place-6
 =======

@@ -122,6 +122,66 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0 (one antenna net)
      - 94,857
      - 1,846,637
+   * - cts-6 to cts-13
+     - RTL of place-3 on the signoff-2 placement, clock tree variants (runs/clock_tree.rst)
+     - clock tree, before repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - place-6
+     - RTL of place-3, SRAM pin cells and the cts-12 tree (0a6246d)
+     - global route
+     - -0.652 (-0.072 placed)
+     - -23.5
+     - +0.056
+     - 0
+     - 0 (detailed route, before antenna repair)
+     - 88,780 placed
+     - 1,694,982 placed
+   * - eco-4
+     - ECO rounds on the routed layout of signoff-2
+     - ECO, three rounds
+     - -0.149 before round 3
+     - -0.39
+     - +0.059
+     - none at global route
+     - 0
+     - not read
+     - not read
+   * - area-1
+     - account of the signoff-2 databases (runs/area_account.rst)
+     - none, reads databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 94,837
+     - 1,450,502
+   * - signoff-4, base
+     - ea141bd RTL, flow of 8c76010
+     - ECO, GDS and full sign-off
+     - -0.389
+     - -4.54
+     - +0.054
+     - 0
+     - 0
+     - 91,795
+     - 1,371,539
+   * - signoff-4, narrow
+     - as signoff-4, narrow outline
+     - ECO, GDS and full sign-off
+     - -3.095
+     - -4.31
+     - +0.051
+     - 0
+     - 0
+     - not read
+     - not read
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -143,3 +203,7 @@ Records
 - place-5, cts-5: `route_second.rst`
 - signoff-2: `signoff_second.rst`
 - signoff-3: `signoff_third.rst`
+- cts-6 to cts-13, place-6: `clock_tree.rst`
+- eco-4: `eco_rounds.rst`
+- area-1: `area_account.rst`
+- signoff-4: `signoff_fourth.rst`

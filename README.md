@@ -5,56 +5,55 @@ weather radar processor. It takes range gates of 64 complex pulses from the corn
 controller, windows them, forms a 64-bin Doppler spectrum, removes ground clutter around zero
 velocity with an iterative Gaussian fit in the log domain, and returns power, mean velocity,
 spectrum width and removed clutter power for every gate. It is one flat block, `fonyod_mep`, in
-IHP SG13G2 at 133 MHz, with eight 256x32 single-port SRAMs.
+IHP SG13G2 at 133 MHz, with eight 256x32 single-port SRAMs. It comes in two outlines: the base,
+and a narrow revision that gives a full-height strip of its east edge to the product generator.
 
-![Routed layout](runs/route.png)
+| Base outline | Narrow revision |
+|---|---|
+| ![Base layout](runs/route.png) | ![Narrow layout](runs/route_narrow.png) |
 
-*Routed layout of run signoff-2 (runs/runs.rst): working banks along the north and south edges,
-the dwell pair at the west, the spectrum pair at the east, and the east strip free of macros.*
+*Final layouts of release run signoff-4 (runs/runs.rst): working banks along the north and south
+edges, the dwell pair at the west, the spectrum pair at the east. The base keeps the east strip
+free; the narrow revision is 176.64 um narrower.*
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+The design is not signed off. The figures come from the release run signoff-4, `make signoff`
+in a clean clone of commit 8c76010 (runs/signoff_fourth.rst), unless a row names another run.
+
+| Target | Limit | Base | Narrow |
 |---|---|---|---|
-| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | -0.276 ns on 19 of 17,715 endpoints (+0.011 ns at placement, goal there -0.375 ns) | signoff-2, place-5 |
-| Hold, every mode and corner | slack >= 0 | +0.049 ns (fast corner) | signoff-2 |
-| Moments bit-exact to the reference model | every gate | every gate of 11 of 11 runs, on RTL and both netlists | signoff-2 |
-| Throughput (bench_cycles_per_gate) | at most 532 cycles | 389 | signoff-2 |
-| Latency (bench_max_latency_cycles) | at most 800 cycles | 634 in the workload, 710 over all runs | signoff-2 |
-| Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,275 (75,187 at the first synthesis) | signoff-2 |
-| Die aspect | 1.3 : 1 | 1.3004 (2000.64 x 1538.46 um) | signoff-2 |
-| Utilization | 50% at the start | 50.0% at the floorplan, 64.4% routed | signoff-2 |
-| Clock-pin slew at typical | at most 150 ps | 187 ps on 2 of 8,692 pins | signoff-2 |
-| Slew, load and fanout | the kit's limits | SRAM A_DIN slew up to 0.89 ns (0.595), A_DOUT load up to 98 fF (64) | signoff-2 |
-| Static IR drop | at most 3% per rail | 0.56% (6.8 mV) | signoff-2 |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | signoff-2 |
-| Power on the sustained workload | | 65.8 mW | signoff-2 |
-| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.498 ns, pclk 0.039 ns (slow corner) | signoff-2 |
+| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | -0.389 ns on 27 of 17,879 endpoints | -3.095 ns on one net (next -0.115 ns) |
+| Hold, every mode and corner | slack >= 0 | met (+0.054 ns at fast, flow) | met (+0.051 ns at fast, flow) |
+| Moments bit-exact to the reference model | every gate | 11 of 11 runs on RTL and both netlists | same RTL and logic |
+| Throughput (bench_cycles_per_gate) | at most 532 cycles | 390 | same RTL |
+| Latency (bench_max_latency_cycles) | at most 800 cycles | 635 in the workload, 711 over all runs | same RTL |
+| Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,253 | same netlist |
+| Die area | at most 3,078,000 and 2,806,200 um2 | 2004.00 x 1542.24 um, 3,090,569 um2, over (fixed since at 2000.64 x 1538.46) | 1826.88 x 1542.24 um, over (fixed since at 1824.00 x 1538.46) |
+| Utilization | 50% and 55% at the start | 50.0% at the floorplan, 61.4% routed | 55% at the floorplan |
+| Clock-pin slew at typical | at most 150 ps | 183 ps on 2 of 8,774 pins | not read |
+| Slew, load and fanout | the kit's limits | SRAM pins clean (largest A_DOUT load 21 fF); 3 clock tree roots over the fanout limit of 8 | SRAM pins clean (25 fF) |
+| Static IR drop | at most 3% per rail | pass | not read |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, antenna and LVS pass | 0 router violations |
+| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.573 ns, pclk 0.211 ns (slow) | |
+| Pins against the base | only the east edge moves | | see runs/signoff_fourth.rst |
 
-The design is not signed off. The release run signoff-2 (`make signoff` from a clean clone,
-runs/signoff_second.rst) built the GDS and the hand-off views and passed the bench, gate-level
-simulation, equivalence, DRC, LVS, antennas, IR drop, power and hold. Setup misses by 0.276 ns
-on 19 endpoints, two clock pins and some SRAM pins break their slew and load limits, and
-signoff/pending lists each with its figure. The crossings and record failures of that run were
-mended in the sign-off configuration afterwards. A second ECO on the same routed layout (signoff-3,
-runs/signoff_third.rst) brought the flow's timing into agreement with sign-off's and passed the
-crossings check, but read -0.336 ns and broke the antenna rule on one rerouted net, which the ECO
-now repairs. The cell count is 2.3 times the planned 32,000,
-because the fit and the lag-1 products are kept at full width (runs/fit_lanes.rst); the
-sign-off size bar of 96,000 cells is met.
+The RTL change after freeze, the power unit's input register and the notch decode a cycle
+ahead, closed the two setup paths of signoff-2 and signoff-3, and the SRAM pin cells closed the
+electrical misses at the SRAMs. signoff-4 still misses setup on other paths, the clock-pin slew
+on two pins, the fanout limit at three clock tree roots and the die area goal, and the narrow
+revision misses setup on one detoured net. The causes of the die area, the slew of the routed
+wires and the fanout misses are fixed on the main line after 8c76010 and have not yet been
+through a release run. signoff/pending lists every open item with its figure.
 
-RTL freeze is declared at commit b04824e, the last change to `rtl/`. The misses of the release
-runs since then (signoff-1 and signoff-2) came from the flow and were fixed there
-(runs/place_fourth.rst, runs/route_second.rst), so none called for an RTL change. From here on
-an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared again at commit ea141bd. The release timing reports of signoff-2 and
+signoff-3 called for it (runs/signoff_second.rst, runs/signoff_third.rst), and
+doc/design_review.rst records its review. From here on an RTL change needs a reason from a
+report, a review or a failing test.
 
-The block is flat, so there is no hierarchy to time flat. Coverage (99.6% of lines, 99.0% of
-branches) and the mutant bars pass (28 of 30 and 16 of 20 caught); the six surviving mutants
-are explained in runs/mutants.rst. These figures come from the CI check of the commit that
-records them.
-
-The narrow revision (`REVISION=narrow`) has its outline, floorplan check and pin comparison,
-and has been taken through placement only. It waits for its locked limits.
+The block is flat, so there is no hierarchy to time flat. Coverage and the mutant bars pass in
+CI; the six surviving mutants are explained in runs/mutants.rst, and the FFT unit testbench
+exercises the hold branches that the top level never reaches.
 
 ## What you need
 
@@ -69,12 +68,16 @@ and has been taken through placement only. It waits for its locked limits.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off of lock, design, testbench and mutants, the flow through placement with its checks, and the sign-off tool's early check on the placed database |
+| `make test` | the CI test: sign-off of lock, design, testbench, coverage and mutants, the FFT unit testbench with its selftest, the flow through placement with its checks, and the sign-off tool's early check on the placed database |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/fonyod_mep/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | the whole flow to GDS with the timing ECO, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements), then the full `signoff run`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make views` | LEF, Liberty at three corners, netlists, SPEF, SDC and the pin list from the routed database, into `build/fonyod_mep/views/` |
-| `make compare-pins` | compares the pin lists of the base and narrow floorplans |
+| `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations and the pin comparison; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make place REVISION=narrow` | any stage of the narrow revision, into `build/fonyod_mep_narrow/` |
+| `make views` | LEF, Liberty at three corners, netlists, SPEF, SDC and the pin list from the routed database, into `build/fonyod_mep/views/` (or the narrow folder) |
+| `make compare-pins` | compares the pins and outlines of the two routed layouts |
+| `make clock-report` | insertion delay, skew and slew of the final clock trees at slow, typical and fast |
+| `make area-account` | the cell area that each stage added, by class |
+| `make unit-fft` | the FFT unit testbench, which holds the last stage |
 | `python3 model/gen_cases.py` | writes the testbench's cases in `tests/cases/` from the reference model |
 
 Every stage reruns when the content of its inputs changes. `THREADS` (default 4) sets the thread
@@ -86,7 +89,7 @@ count of every OpenROAD run, which makes runs repeat exactly.
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
 | `model/` | bit-exact reference model in Python, and the case generator |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the FFT unit testbench with its vector generator |
 | `tests/cases/` | generated test inputs and expected moments, and damaged floorplans for the floorplan check |
 | `constraints/` | SDC by mode (functional, scan shift) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
