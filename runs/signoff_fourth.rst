@@ -79,8 +79,8 @@ Base outline
 The SRAM pin cells closed the electrical class at the SRAMs, and the crossing entry for scan
 chain 7 is no longer needed (crossings pass). ``signoff run`` passed lock, design, size, bench,
 placement, structure, coverage, antenna, crossings, grid, equiv, parasitics, corners, macros,
-exceptions, constrained, sdc, power, routing, LVS, IR drop and gatesim. It left three classes
-open::
+exceptions, constrained, sdc, power, routing, LVS, IR drop and gatesim. A plain run, which
+reads signoff/pending, left three classes open (the release run below fails them)::
 
    OPEN  slack        fail setup/func/slow_1p08V_125C: -0.38921 ns, u_moment.u_lag_accumulator.bin_value[28]
                       to u_moment.u_lag_accumulator.cosine_parts[71]; 27 of 17879 endpoints miss
@@ -91,7 +91,7 @@ open::
 Three causes came out of the run, and each is fixed on the main line after 8c76010:
 
 - The floorplan still sized the core from the synthesized area, so the power unit's new input
-  register widened the die to 2004.00 x 1542.24 um (3,090,569 um2), over the specification's
+  register widened the die to 2004.00 x 1542.24 um (3,090,649 um2), over the specification's
   goal of 3,078,000 um2. The core is now fixed at the 1940.16 x 1477.98 um of RTL freeze
   (commit 321e364).
 - Without the 400 um wire limit, 479 nets of the routed layout were over the flow's 0.75 ns data
@@ -137,10 +137,51 @@ channel and TopMetal2 measurements, and failed the clock skew target (clk 0.573 
 0.211 ns). ``make clock-report`` read 48 clock pins over 150 ps at the typical corner, all but
 two of them inputs of tree cells, the worst 0.425 ns at the input of a pclk tree buffer.
 
+Sign-off runs and verdicts
+==========================
+
+``make signoff`` passed ``--record --release`` to both sign-off runs, and the command refused
+them together before any check (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), so the target ended with no sign-off. The runs were
+then made by hand in the same clone on the same final layouts, each with its own ``--out``:
+``signoff run --release`` for each configuration, and ``signoff run --record`` for each, which
+renewed runs/signoff.csv. The narrow configuration was the one of 2410ac9, which adds the
+``[frozen]`` table; the base configuration is unchanged from 8c76010. The pin comparison of the
+target failed on a mismatch between its Makefile rule and ``compare_pins.py`` at 8c76010, and was
+run with the scripts of d17681f on the same two final databases (runs/compare_pins.txt): every
+west, north and south pin is unchanged and the 78 east pins moved west by exactly the strip, in
+order and at pitch.
+
+Base, ``signoff run --release``::
+
+   SIGNOFF FAIL fonyod_mep (not signed off): 25 passed; failed: slack, clocks, electrical, goals,
+   record; not applicable: frozen, rebuilt, levels, faults
+   figures: bench_cycles_per_gate=390 bench_max_latency_cycles=635 synth_cells=75247
+   die_area_um2=3.0906e+06 cell_area_um2=1.3715e+06 power_mw=52.205 setup_slack_ns=-0.38921
+   hold_slack_ns=0.054209
+
+DRC (0 markers), LVS, routing (0 violations), antennas, IR drop (0.19%, 2.2 mV), gatesim on
+both netlists, equivalence, the RTL comparison, bench, coverage and mutants passed. The record
+check failed because it compares with the figures of signoff-2, which the record run then
+replaced (power 65.8 to 52.2 mW, cell area 1.45 to 1.37 mm2).
+
+Narrow, ``signoff run --release``: the frozen check passed (ports, netlist logic and pin order
+against the base's final database), with antennas, crossings, equivalence, grid and macros,
+and it failed slack (-3.095 ns), electrical (the detoured net's 4.8 ns slew and 373 fF, and the
+same three clock roots over the fanout limit) and clocks. The narrow revision's own measurement
+with the revision-aware script of 2410ac9 passed outline, strip, east edge, utilization (55.0%,
+68.0% routed) and channels, and failed the clock skew (1.015 ns).
+
+After the sign-off runs had started, a ``make compare-pins`` run from another checkout, with the
+release clone's build folder named as its base folder, rebuilt that folder's floorplan to clock
+tree stages with the flow of d17681f before it was stopped. The final database, GDS, netlist,
+views and parasitics that the sign-off runs read were not touched, but the logs and reports of
+those early stages in that folder are no longer signoff-4's. Its clock tree stage gave -0.047 ns
+of setup after repair, clk skew 0.582 ns and pclk skew 0.104 ns on the placement of the fixed
+core, which is the only look at the post-release flow so far.
+
 Not checked
 ===========
 
-This record was written before the sign-off runs of the ``make signoff`` target had ended; the
-base figures above are from a ``signoff run`` of the same final layout started beside it, and
-the narrow revision's sign-off figures, the pin comparison and the release verdicts are in the
-closing section below when they were read.
+The post-release flow (fixed core, 400 um wire limit, trunk buffers every 200 um) has not been
+through global routing or a release run.

@@ -19,7 +19,10 @@ free; the narrow revision is 176.64 um narrower.*
 ## Targets and results
 
 The design is not signed off. The figures come from the release run signoff-4, `make signoff`
-in a clean clone of commit 8c76010 (runs/signoff_fourth.rst), unless a row names another run.
+in a clean clone of commit 8c76010, and from `signoff run --release` on its final layouts
+(runs/signoff_fourth.rst). The release verdict is SIGNOFF FAIL at both levels: the base passed
+25 checks, DRC, LVS, equivalence, gate-level simulation and mutants among them, and failed
+slack, clocks, electrical, the die area goal and the record comparison.
 
 | Target | Limit | Base | Narrow |
 |---|---|---|---|
@@ -29,14 +32,16 @@ in a clean clone of commit 8c76010 (runs/signoff_fourth.rst), unless a row names
 | Throughput (bench_cycles_per_gate) | at most 532 cycles | 390 | same RTL |
 | Latency (bench_max_latency_cycles) | at most 800 cycles | 635 in the workload, 711 over all runs | same RTL |
 | Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,253 | same netlist |
-| Die area | at most 3,078,000 and 2,806,200 um2 | 2004.00 x 1542.24 um, 3,090,569 um2, over (fixed since at 2000.64 x 1538.46) | 1826.88 x 1542.24 um, over (fixed since at 1824.00 x 1538.46) |
+| Die area | at most 3,078,000 and 2,806,200 um2 | 2004.00 x 1542.24 um, 3,090,649 um2, over (fixed since at 2000.64 x 1538.46) | 1826.88 x 1542.24 um, over (fixed since at 1824.00 x 1538.46) |
 | Utilization | 50% and 55% at the start | 50.0% at the floorplan, 61.4% routed | 55% at the floorplan |
 | Clock-pin slew at typical | at most 150 ps | 183 ps on 2 of 8,774 pins | not read |
 | Slew, load and fanout | the kit's limits | SRAM pins clean (largest A_DOUT load 21 fF); 3 clock tree roots over the fanout limit of 8 | SRAM pins clean (25 fF) |
-| Static IR drop | at most 3% per rail | pass | not read |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, antenna and LVS pass | 0 router violations |
+| Static IR drop | at most 3% per rail | 0.19% (2.2 mV) | pass |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, 0 DRC markers, antennas and LVS pass | 0 router violations, antennas and LVS pass |
+| Power on the sustained workload | | 52.2 mW | |
 | Register clock skew (the flow's target) | at most 0.3 ns | clk 0.573 ns, pclk 0.211 ns (slow) | |
-| Pins against the base | only the east edge moves | | see runs/signoff_fourth.rst |
+| Netlist logic, ports and pin order against the base's final layout | kept | | pass (sign-off's frozen check) |
+| Pins against the base | only the east edge moves | | pass: west, north and south pins unchanged, 78 east pins 177.12 um west in order and pitch (runs/compare_pins.txt) |
 
 The RTL change after freeze, the power unit's input register and the notch decode a cycle
 ahead, closed the two setup paths of signoff-2 and signoff-3, and the SRAM pin cells closed the
@@ -71,7 +76,7 @@ exercises the hold branches that the top level never reaches.
 | `make test` | the CI test: sign-off of lock, design, testbench, coverage and mutants, the FFT unit testbench with its selftest, the flow through placement with its checks, and the sign-off tool's early check on the placed database |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/fonyod_mep/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations and the pin comparison; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations and the pin comparison; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and `SIGNOFF_FLAGS=--release` applies the release bars, in runs of their own, since the command refuses both at once |
 | `make place REVISION=narrow` | any stage of the narrow revision, into `build/fonyod_mep_narrow/` |
 | `make views` | LEF, Liberty at three corners, netlists, SPEF, SDC and the pin list from the routed database, into `build/fonyod_mep/views/` (or the narrow folder) |
 | `make compare-pins` | compares the pins and outlines of the two routed layouts |
