@@ -34,7 +34,7 @@ slack, clocks, electrical, the die area goal and the record comparison.
 | Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,253 | same netlist |
 | Die area | at most 3,078,000 and 2,806,200 um2 | 2004.00 x 1542.24 um, 3,090,649 um2, over (fixed since at 2000.64 x 1538.46) | 1826.88 x 1542.24 um, over (fixed since at 1824.00 x 1538.46) |
 | Utilization | 50% and 55% at the start | 50.0% at the floorplan, 61.4% routed | 55% at the floorplan |
-| Clock-pin slew at typical | at most 150 ps | 183 ps on 2 of 8,774 pins | not read |
+| Clock-pin slew at typical | at most 150 ps | 183 ps on 2 of 8,774 pins | 371 ps on 4 pins; port register skew 0.707 ns (limit 0.5) |
 | Slew, load and fanout | the kit's limits | SRAM pins clean (largest A_DOUT load 21 fF); 3 clock tree roots over the fanout limit of 8 | SRAM pins clean (25 fF) |
 | Static IR drop | at most 3% per rail | 0.19% (2.2 mV) | pass |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, 0 DRC markers, antennas and LVS pass | 0 router violations, antennas and LVS pass |
