@@ -181,7 +181,7 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - 0
      - not read
-     - not read
+     - 1,384,100
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload

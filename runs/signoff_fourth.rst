@@ -165,10 +165,18 @@ both netlists, equivalence, the RTL comparison, bench, coverage and mutants pass
 check failed because it compares with the figures of signoff-2, which the record run then
 replaced (power 65.8 to 52.2 mW, cell area 1.45 to 1.37 mm2).
 
-Narrow, ``signoff run --release``: the frozen check passed (ports, netlist logic and pin order
+Narrow, ``signoff run --release``::
+
+   SIGNOFF FAIL fonyod_mep_narrow (not signed off): 27 passed; failed: slack, clocks,
+   electrical, goals; not applicable: rebuilt, levels, faults
+
+The first release run of the narrow configuration was killed by the kernel for memory (four
+sign-off runs and CI side by side), and was made again alone. The frozen check passed (ports, netlist logic and pin order
 against the base's final database), with antennas, crossings, equivalence, grid and macros,
-and it failed slack (-3.095 ns), electrical (the detoured net's 4.8 ns slew and 373 fF, and the
-same three clock roots over the fanout limit) and clocks. The narrow revision's own measurement
+DRC, LVS, routing, IR drop and gatesim, and it failed slack (-3.095 ns), electrical (the
+detoured net's 4.8 ns slew and 373 fF, and the same three clock roots over the fanout limit),
+clocks (371 ps at four register pins, 0.707 ns of port register skew at the landing flops) and
+the die area goal (2,817,487 um2 against 2,806,200). The narrow revision's own measurement
 with the revision-aware script of 2410ac9 passed outline, strip, east edge, utilization (55.0%,
 68.0% routed) and channels, and failed the clock skew (1.015 ns).
 

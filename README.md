@@ -38,7 +38,7 @@ slack, clocks, electrical, the die area goal and the record comparison.
 | Slew, load and fanout | the kit's limits | SRAM pins clean (largest A_DOUT load 21 fF); 3 clock tree roots over the fanout limit of 8 | SRAM pins clean (25 fF) |
 | Static IR drop | at most 3% per rail | 0.19% (2.2 mV) | pass |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, 0 DRC markers, antennas and LVS pass | 0 router violations, antennas and LVS pass |
-| Power on the sustained workload | | 52.2 mW | |
+| Power on the sustained workload | | 52.2 mW | 55.4 mW |
 | Register clock skew (the flow's target) | at most 0.3 ns | clk 0.573 ns, pclk 0.211 ns (slow) | |
 | Netlist logic, ports and pin order against the base's final layout | kept | | pass (sign-off's frozen check) |
 | Pins against the base | only the east edge moves | | pass: west, north and south pins unchanged, 78 east pins 177.12 um west in order and pitch (runs/compare_pins.txt) |
