@@ -65,11 +65,11 @@ proc ungated_tree_nets {net} {
   return $nets
 }
 
-# Hang each SRAM on the nearest ungated net of the built tree whose arrival is
-# from lead + 0.4 to lead + 0.1 ns before the earliest register clock, through
-# a buffer of its own at that net's driver. The lead keeps the read path's
-# clock early without giving the capture registers hold to repair, and the
-# buffer keeps the SRAM's wire off the tree net.
+# Hang each SRAM on the nearest ungated net of the built tree from which its
+# own branch of buffers lands lead to lead + 0.15 ns before the earliest
+# register clock. The lead keeps the read path's clock early without giving
+# the capture registers hold to repair, and the branch keeps the SRAM's wire
+# off the tree net.
 proc attach_sram_clocks {srams lead} {
   global cts_root_buffer sram_clock_reach
   set block [ord::get_db_block]
