@@ -172,6 +172,16 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - 91,795
      - 1,371,539
+   * - place-7
+     - ea141bd RTL, flow of 960342a (fixed core, wire limit, 200 um trunks)
+     - global route
+     - -0.695 (-0.105 placed)
+     - -27.2
+     - +0.015
+     - 0
+     - not routed
+     - 88,586 placed
+     - 1,700,002 placed
    * - signoff-4, narrow
      - as signoff-4, narrow outline
      - ECO, GDS and full sign-off
@@ -206,4 +216,4 @@ Records
 - cts-6 to cts-13, place-6: `clock_tree.rst`
 - eco-4: `eco_rounds.rst`
 - area-1: `area_account.rst`
-- signoff-4: `signoff_fourth.rst`
+- signoff-4, place-7: `signoff_fourth.rst`

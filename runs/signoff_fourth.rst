@@ -188,8 +188,48 @@ those early stages in that folder are no longer signoff-4's. Its clock tree stag
 of setup after repair, clk skew 0.582 ns and pclk skew 0.104 ns on the placement of the fixed
 core, which is the only look at the post-release flow so far.
 
+place-7
+=======
+
+place-7 took the flow of 960342a (fixed core, 400 um wire limit, trunk buffers every 200 um, the
+RTL of ea141bd) from a clean clone through global routing at 6 threads. The die is back at
+2000.64 x 1538.46 um (50.2% at the floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the slow corner
+     - signoff-4
+     - place-7
+   * - placed WNS (ns)
+     - -0.001
+     - -0.105
+   * - after the tree's repair, setup and hold (ns)
+     - -0.780, +0.213 (fast +0.098)
+     - -0.047, +0.167 (fast +0.100)
+   * - clk register insertion and skew after the tree (ns)
+     - 1.977 to 2.525, 0.548
+     - 2.172 to 2.755, 0.582
+   * - pclk skew after the tree (ns)
+     - 0.328
+     - 0.104
+   * - after global-route repair, setup (ns)
+     - -0.432 (TNS -7.6)
+     - -0.695 (TNS -27.2)
+   * - hold after global-route repair, fast (ns)
+     - +0.028
+     - +0.015
+   * - global-route overflow
+     - 0
+     - 0
+
+The tree's own figures improved, but global routing reads worse than signoff-4, with the worst
+paths from the landing flop ``u_ingest.land_offered`` to the error counter (-0.695 ns) and in
+the filter's fill exponent (-0.486 ns). How much of that the ECO rounds recover was not seen:
+signoff-4 went from -0.432 ns at global route to -0.389 ns after its rounds, place-6 read
+-0.652 ns there.
+
 Not checked
 ===========
 
-The post-release flow (fixed core, 400 um wire limit, trunk buffers every 200 um) has not been
-through global routing or a release run.
+place-7 was not routed, and the post-release flow has not been through a release run.
