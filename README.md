@@ -14,7 +14,7 @@ and a narrow revision that gives a full-height strip of its east edge to the pro
 
 *Final layouts of release run signoff-4 (runs/runs.rst): working banks along the north and south
 edges, the dwell pair at the west, the spectrum pair at the east. The base keeps the east strip
-free; the narrow revision is 176.64 um narrower.*
+free; the narrow revision is 177.12 um narrower (176.64 um with the core fixed since).*
 
 ## Targets and results
 
@@ -22,7 +22,9 @@ The design is not signed off. The figures come from the release run signoff-4, `
 in a clean clone of commit 8c76010, and from `signoff run --release` on its final layouts
 (runs/signoff_fourth.rst). The release verdict is SIGNOFF FAIL at both levels: the base passed
 25 checks, DRC, LVS, equivalence, gate-level simulation and mutants among them, and failed
-slack, clocks, electrical, the die area goal and the record comparison.
+slack, clocks, electrical, the die area goal and the record comparison; the narrow revision
+passed 27, the frozen logic comparison with the base among them, and failed slack, clocks,
+electrical and the die area goal.
 
 | Target | Limit | Base | Narrow |
 |---|---|---|---|
@@ -33,13 +35,13 @@ slack, clocks, electrical, the die area goal and the record comparison.
 | Latency (bench_max_latency_cycles) | at most 800 cycles | 635 in the workload, 711 over all runs | same RTL |
 | Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,253 | same netlist |
 | Die area | at most 3,078,000 and 2,806,200 um2 | 2004.00 x 1542.24 um, 3,090,649 um2, over (fixed since at 2000.64 x 1538.46) | 1826.88 x 1542.24 um, over (fixed since at 1824.00 x 1538.46) |
-| Utilization | 50% and 55% at the start | 50.0% at the floorplan, 61.4% routed | 55% at the floorplan |
+| Utilization | 50% and 55% at the start | 50.0% at the floorplan, 61.4% routed | 55.0% at the floorplan, 68.0% routed |
 | Clock-pin slew at typical | at most 150 ps | 183 ps on 2 of 8,774 pins | 371 ps on 4 pins; port register skew 0.707 ns (limit 0.5) |
 | Slew, load and fanout | the kit's limits | SRAM pins clean (largest A_DOUT load 21 fF); 3 clock tree roots over the fanout limit of 8 | SRAM pins clean (25 fF) |
 | Static IR drop | at most 3% per rail | 0.19% (2.2 mV) | pass |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, 0 DRC markers, antennas and LVS pass | 0 router violations, antennas and LVS pass |
 | Power on the sustained workload | | 52.2 mW | 55.4 mW |
-| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.573 ns, pclk 0.211 ns (slow) | |
+| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.573 ns, pclk 0.211 ns (slow) | clk 1.015 ns, pclk 0.155 ns (slow) |
 | Netlist logic, ports and pin order against the base's final layout | kept | | pass (sign-off's frozen check) |
 | Pins against the base | only the east edge moves | | pass: west, north and south pins unchanged, 78 east pins 177.12 um west in order and pitch (runs/compare_pins.txt) |
 
@@ -49,7 +51,8 @@ electrical misses at the SRAMs. signoff-4 still misses setup on other paths, the
 on two pins, the fanout limit at three clock tree roots and the die area goal, and the narrow
 revision misses setup on one detoured net. The causes of the die area, the slew of the routed
 wires and the fanout misses are fixed on the main line after 8c76010 and have not yet been
-through a release run. signoff/pending lists every open item with its figure.
+through a release run; place-7 took that flow through global routing only. signoff/pending
+lists every open item with its figure.
 
 RTL freeze is declared again at commit ea141bd. The release timing reports of signoff-2 and
 signoff-3 called for it (runs/signoff_second.rst, runs/signoff_third.rst), and
