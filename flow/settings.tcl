@@ -91,6 +91,10 @@ set clock_slew_limit 0.15
 set sram_clock_lead 0.5
 # Longest wire on an SRAM clock branch, in um
 set sram_clock_reach 400
+# A register on a branching clock net farther than this from the net's
+# driver, in um, gets a leaf buffer of this cell beside it
+set clock_sink_reach 50
+set clock_leaf_buffer sg13g2_buf_8
 
 # Timing repair
 set hold_margin 0.1

@@ -44,8 +44,52 @@ foreach lower $macros {
   }
 }
 
+# Hold the landing flops and the cells between them and the stream pins in
+# the landing fence while placing globally, so that the placer pulls their
+# loads toward the west edge. Placed elsewhere and moved into the fence
+# afterwards, in place-7 the landing flop land_offered drove 567 um to its
+# first load, 0.2 pF after global routing, on the worst path (-0.695 ns).
+proc landing_cells {} {
+  set cells [get_fanout -from [get_ports -filter "direction == input" dwell_*] -only_cells -flat]
+  set cells [concat $cells [get_fanin -to [get_ports dwell_ready] -only_cells -flat]]
+  set insts {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend insts $inst
+    }
+  }
+  return [lsort -unique $insts]
+}
+set fence [lindex [[$block findRegion dwell_landing] getBoundaries] 0]
+set held [landing_cells]
+set rows [expr {max(1, ([llength $held] + 3) / 4)}]
+set index 0
+set fence_dx [expr {[$fence xMax] - [$fence xMin]}]
+set fence_dy [expr {[$fence yMax] - [$fence yMin]}]
+foreach inst $held {
+  # Beside its pin where it joins one, else spread over the fence, in four
+  # columns
+  set x [expr {[$fence xMin] + ($index % 4) * $fence_dx / 4}]
+  set y [expr {[$fence yMin] + ($index / 4) * ($fence_dy - [[$inst getMaster] getHeight]) / $rows}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set y [expr {max([$fence yMin], min([$fence yMax] - [[$inst getMaster] getHeight], [$pin_box yMin]))}]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  incr index
+}
+puts "place: [llength $held] landing cells held in the fence while placing globally"
+
 # Place globally
 global_placement -density $place_density -timing_driven -skip_io
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Bring the SRAM pin cells to the pins. The channels are kept empty while
 # placing globally, so their capture registers and drivers would otherwise
@@ -80,11 +124,7 @@ buffer_ports
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 
 # Find the landing flops, the ready flop and the cells between them and the pins
-set stream_inputs [get_ports -filter "direction == input" dwell_*]
-set landing [get_fanout -from $stream_inputs -only_cells -flat]
-set landing [concat $landing [get_fanin -to [get_ports dwell_ready] -only_cells -flat]]
-set landing [lmap cell $landing {sta::sta_to_db_inst $cell}]
-set block [ord::get_db_block]
+set landing [landing_cells]
 
 # Move them into the landing fence for the legalizer
 set region [$block findRegion dwell_landing]
@@ -92,10 +132,7 @@ set fence [lindex [$region getBoundaries] 0]
 set group [odb::dbGroup_create $region dwell_landing]
 set fence_x [expr {([$fence xMin] + [$fence xMax]) / 2}]
 set fence_y [expr {([$fence yMin] + [$fence yMax]) / 2}]
-foreach inst [lsort -unique $landing] {
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
+foreach inst $landing {
   $group addInst $inst
   $inst setLocation $fence_x [expr {max([$fence yMin], min([$fence yMax] - [[$inst getMaster] getHeight], [lindex [$inst getLocation] 1]))}]
 }

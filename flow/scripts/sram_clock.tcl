@@ -150,3 +150,60 @@ proc attach_sram_clocks {srams lead} {
     puts "cts: $name clock arrives at [format %.3f [get_property [get_pins $name/A_CLK] arrival_max_rise]] ns"
   }
 }
+
+# Give a leaf buffer of its own to each register that the tree builder left
+# on a branching net of the tree, farther than reach um from the net's
+# driver. Such a net carries trunk slew: in signoff-4, u_moment.imag_start[22]
+# hung 467 um from its driver and had the clock-pin slew of 183 ps at
+# typical that failed the clocks check (limit 150). The buffer sits beside
+# the register, so that the register gets a leaf's slew and about a leaf's
+# insertion delay, like the registers behind the net's other buffers.
+proc buffer_far_clock_sinks {reach cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set branching 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst_master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![$iterm isInputSignal] || [$inst_master isBlock]} {
+        continue
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [$inst_master getName]]} {
+        set branching 1
+      } elseif {[regexp {^sg13g2_(s?df|dll)} [$inst_master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || !$branching} {
+      continue
+    }
+    set source_box [[$driver getInst] getBBox]
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {double(abs([$box xMin] - [$source_box xMin]) + abs([$box yMin] - [$source_box yMin])) / $dbu}]
+      if {$distance <= $reach} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master "clock_reach_buffer_$count"]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block "clock_reach_net_$count"]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      puts "cts: [[$iterm getInst] getName] on [$net getName], [format %.0f $distance] um from its driver, given leaf buffer $count"
+      incr count
+    }
+  }
+  puts "cts: $count registers on branching clock nets given a leaf buffer"
+}
