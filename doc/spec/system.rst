@@ -143,6 +143,11 @@ SRAM inputs the same amount of setup margin, which they can spare because every 
 a register. The capture registers take no hold repair from the lead, because the SRAM's
 clock-to-output at the fast corner exceeds it.
 
+The tree builder leaves some registers on branching nets of the tree, where the slew is a
+trunk's. Each such register more than 50 um from the driver of its net gets an ``sg13g2_buf_8``
+of its own beside it, which gives it a leaf's slew and about a leaf's insertion delay; in release
+run signoff-4 a register 467 um from its driver saw 183 ps at its clock pin.
+
 The sign-off limit of 150 ps holds the slew at every register clock pin. The flow reports
 insertion delay, skew and slew at the slow, typical and fast corners on the final layout
 (``make clock-report``), with every clock pin over 150 ps, tree cells included.
@@ -189,7 +194,10 @@ included. Multipliers are split into at least two stages. Port paths take one cy
      - 4.5 ns (40 ns clocks in shift)
 
 The landing flops and the ``dwell_ready`` flop are kept in a placement region at the west edge,
-and every ``mom_*`` output comes from a flop at the east edge.
+and every ``mom_*`` output comes from a flop at the east edge. The landing cells are held in that
+region while the placer runs, so that their loads are drawn toward the west edge. Moved into it
+only after placement, a landing flop drove a wire of 567 um to its first load on the worst path of
+the flow run place-7.
 
 Floorplan
 =========

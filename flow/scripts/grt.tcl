@@ -14,6 +14,70 @@ source $::env(FLOW_DIR)/scripts/constraints.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
+# Take out the buffers that setup repair strings into chains: each buffer
+# with a single load that drives or is driven by another such buffer. On
+# the trees of place-8, repair at this stage strung up to 30 buf_1 on one
+# path, and such chains made the worst paths after the second route
+# (grt-2, -0.476 ns); with them taken out, grt-5 reached -0.214 ns. The
+# buffers are taken out by database edits, since remove_buffers crashed
+# here (signal 11) after repair on the global routes (grt-4).
+proc single_load_buffer {inst prefix} {
+  if {$inst eq "NULL" || ![string match ${prefix}* [$inst getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1 && [llength [[[$inst findITerm X] getNet] getBTerms]] == 0}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc net_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc remove_buffer_chains {prefix} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![single_load_buffer $inst $prefix]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    set load [net_load [[$inst findITerm X] getNet]]
+    if {[single_load_buffer $driver $prefix] || [single_load_buffer $load $prefix]} {
+      lappend chained [$inst getName]
+    }
+  }
+  foreach name $chained {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "grt: [llength $chained] chained single-load buffers removed"
+}
+
 # Put a diode beside every SRAM input and beside every gate that an SRAM
 # output drives. The SRAM abstract has no antenna figures, so the router's
 # own antenna check cannot see these nets.
@@ -70,8 +134,17 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 # usage of 65,526), so the second route is a full one.
 estimate_parasitics -global_routing
 puts "grt: before repair, setup [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+# Setup repair may buffer here. The global routes show the nets that detour
+# round the SRAMs, which the placement estimate misses: on the routed
+# layout of signoff-4 that estimate gave +0.075 ns where the extracted wires
+# gave -0.708, with nets over 0.1 pF at up to twice their estimate. On the
+# trees of place-7, repair by sizing alone reached -0.695 ns here and repair
+# with buffering -0.114 ns before the second route, for 0.5% more area
+# (grt-1). Repair without the rebuffering move, by splitting loads and
+# cloning, reached only -0.481 ns on the trees of place-8 (grt-3).
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns $setup_repair_tns -skip_buffering -skip_last_gasp
+repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
+remove_buffer_chains rebuffer
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
