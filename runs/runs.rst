@@ -182,6 +182,76 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - not routed
      - 88,586 placed
      - 1,700,002 placed
+   * - place-8
+     - ea141bd RTL, flow of 436cf13 (landing cells held, far clock sinks buffered)
+     - clock tree
+     - -0.041 (+0.028 placed)
+     - -0.10
+     - +0.100
+     - not routed
+     - not routed
+     - 88,360 placed
+     - 1,694,748 placed
+   * - grt-1
+     - place-7 tree, setup repair with buffering on the global routes
+     - global route
+     - -0.818
+     - -11.45
+     - +0.060
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - grt-2
+     - place-8 tree, as grt-1
+     - global route
+     - -0.476
+     - -11.09
+     - +0.040
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - grt-3
+     - place-8 tree, repair without rebuffering
+     - global route
+     - -0.481
+     - -18.41
+     - +0.042
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - grt-4
+     - place-8 tree, as grt-2, chains by remove_buffers
+     - crashed (signal 11)
+     - none
+     - none
+     - none
+     - none
+     - not routed
+     - none
+     - none
+   * - grt-5
+     - place-8 tree, as grt-2, chains taken out by database edits (30f1e0f)
+     - global route
+     - -0.214
+     - -7.65
+     - +0.023
+     - 0
+     - not routed
+     - 94,928
+     - not counted
+   * - grt-6
+     - place-8 tree, as grt-5 with 0.2 ns setup margin
+     - global route
+     - -0.391
+     - -3.53
+     - +0.078
+     - 0
+     - not routed
+     - not counted
+     - not counted
    * - signoff-4, narrow
      - as signoff-4, narrow outline
      - ECO, GDS and full sign-off
@@ -217,3 +287,4 @@ Records
 - eco-4: `eco_rounds.rst`
 - area-1: `area_account.rst`
 - signoff-4, place-7: `signoff_fourth.rst`
+- place-8, grt-1 to grt-6: `grt_repair.rst`
