@@ -10,7 +10,7 @@ set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $build/5_place.odb
 source $::env(FLOW_DIR)/scripts/constraints.tcl
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use
 

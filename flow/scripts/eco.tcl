@@ -14,7 +14,7 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $input.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]

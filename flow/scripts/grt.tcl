@@ -11,7 +11,7 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 set_dont_use $dont_use
 
 # Take out the buffers that setup repair strings into chains: each buffer

@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $odb_file
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 puts "measure: $odb_file"
 
 # Apply a deliberate fault for the self-test

@@ -13,8 +13,8 @@ foreach lib $slow_libs {
 read_db $build/4_pdn.odb
 source $::env(FLOW_DIR)/scripts/constraints.tcl
 
-# Use the kit's wire parasitics
-source $platform_dir/setRC.tcl
+# Use the kit's wire parasitics, scaled to the slow corner as sign-off does
+source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use
 

@@ -14,7 +14,7 @@ foreach lib $slow_libs {
 }
 read_db $build/5_1_place.odb
 source $::env(FLOW_DIR)/scripts/constraints.tcl
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use
 
