@@ -72,18 +72,27 @@ $(HASH)/route.sha1: $(HASH)/grt.sha1
 $(HASH)/eco.sha1: $(HASH)/route.sha1
 $(HASH)/gds.sha1: $(HASH)/eco.sha1
 
-# The narrow revision stitches the base's scan chains in their order, so
-# its placement reruns when that order changes. The base's placement is
-# brought up to date first, because an older chain order names older flops.
-# BASE_PLACED=1 skips that where the base was just placed.
+# Each revision stitches its scan chains by the location of its own flops.
+# Sign-off compares scan that the RTL lacks in functional mode, where the
+# chain order plays no part, so a reorder is within the logic that the
+# narrow revision keeps; its frozen check in the next release run shows
+# it. Taking the base's order, which NARROW_CHAIN_ORDER=base still does,
+# gave the narrow revision 1.29 M um of scan wiring against the base's
+# 0.72 M, and its global routing overflowed in signoff-5. With it, the narrow
+# placement reruns when that order changes, and the base's placement is
+# brought up to date first; BASE_PLACED=1 skips that where the base was
+# just placed.
+NARROW_CHAIN_ORDER ?= own
+ifeq ($(REVISION)-$(NARROW_CHAIN_ORDER),narrow-base)
 SCAN_CHAINS := $(BASE_BUILD_DIR)/reports/scan_chains.txt
-export SCAN_CHAINS
-ifeq ($(REVISION),narrow)
 place_inputs += $(SCAN_CHAINS)
 $(HASH)/place.sha1: $(SCAN_CHAINS)
 $(SCAN_CHAINS): $(if $(BASE_PLACED),,FORCE)
 	$(MAKE) REVISION=base BUILD_DIR=$(BASE_BUILD_DIR) place
+else
+SCAN_CHAINS :=
 endif
+export SCAN_CHAINS
 
 # Show a stage's progress lines and errors from its log
 show = { grep -E '^($(1)):|ERROR|^Error|^Signal' || true; }
