@@ -148,6 +148,10 @@ trunk's. Each such register more than 50 um from the driver of its net gets an `
 of its own beside it, which gives it a leaf's slew and about a leaf's insertion delay; in release
 run signoff-4 a register 467 um from its driver saw 183 ps at its clock pin.
 
+A clock net that still drives more than eight loads after the tree is built is split into
+groups of at most eight by location, each behind an ``sg13g2_buf_16`` at its centroid; in
+release run signoff-5 the root of the pclk register tree drove 32.
+
 The sign-off limit of 150 ps holds the slew at every register clock pin. The flow reports
 insertion delay, skew and slew at the slow, typical and fast corners on the final layout
 (``make clock-report``), with every clock pin over 150 ps, tree cells included.

@@ -97,6 +97,7 @@ set sram_clocks [detach_sram_clocks]
 remove_unloaded_buffers
 attach_sram_clocks $sram_clocks $sram_clock_lead
 buffer_far_clock_sinks $clock_sink_reach $clock_leaf_buffer
+split_clock_fanout $cts_cluster_size $cts_root_buffer
 detailed_placement
 
 # Count port budgets from the built tree

@@ -207,3 +207,71 @@ proc buffer_far_clock_sinks {reach cell} {
   }
   puts "cts: $count registers on branching clock nets given a leaf buffer"
 }
+
+# Split every clock net that drives more than limit loads into groups of at
+# most limit loads by location, each behind a buffer of this cell at its
+# centroid. Every load of such a net gets the same extra stage, so the
+# balance below the net is kept. In signoff-5 the root of the pclk register
+# tree drove 32 loads against the kit's fanout limit of 8, although the tree
+# builder keeps its leaves within it.
+proc split_clock_fanout {limit cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set groups [clock_load_groups $loads $limit]
+    if {[llength $groups] > $limit} {
+      error "cts: [$net getName] has [llength $loads] loads, more than one stage of groups takes"
+    }
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 1]
+        incr y [lindex $load 2]
+      }
+      set buffer [odb::dbInst_create $block $master "clock_split_buffer_$count"]
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block "clock_split_net_$count"]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      incr count
+    }
+    puts "cts: [$net getName] with [llength $loads] loads split into [llength $groups] groups"
+  }
+  puts "cts: $count buffers split clock nets over the fanout limit of $limit"
+}
+
+# Halve a list of loads {iterm x y} across its longer side until each part
+# has at most limit loads
+proc clock_load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [clock_load_groups [lrange $sorted $half end] $limit]]
+}
