@@ -49,8 +49,10 @@ take every view of one revision.
      - ``signoff/fonyod_mep.toml``
      - ``signoff/fonyod_mep_narrow.toml``
 
-The die's lower left corner is at (0, 0) in both. Every macro keeps its base place, because
-none lies in the strip. The narrow revision's sign-off holds its final netlist logic, ports and
+The die's lower left corner is at (0, 0) in both. The working banks and the dwell pair keep
+their base places. The spectrum pair keeps its distance from the east edge and so lies 176.64 um
+further west in the narrow revision: at its base place it would stand 20 um from the narrow
+core's edge and wall the east pins and their output flops off from the logic. The narrow revision's sign-off holds its final netlist logic, ports and
 pin order to the base's final layout.
 
 You build the narrow revision by adding ``REVISION=narrow`` to any stage target. Its place stage

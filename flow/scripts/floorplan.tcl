@@ -118,11 +118,16 @@ place_sram work1 $row_x1 [expr {$core_y1 - $sram_height}] R0
 place_sram work2 $row_x0 $core_y0 MX
 place_sram work3 $row_x1 $core_y0 MX
 
-# Dwell pair at the west, spectrum pair west of the strip, facing across the channel
+# Dwell pair at the west, spectrum pair west of the strip, facing across the
+# channel. In the narrow revision the spectrum pair keeps its distance from
+# the east edge and moves west with it: left at its base place, 20 um from
+# the narrow core's edge, it walled the east pins and their output flops
+# off from the logic, and global routing overflowed at the mouth of its
+# channel (narrow-1: 594 overflows there, with 37.8% of the capacity used).
 set upper_y [expr {$core_middle + $channel / 2.0}]
 set lower_y [expr {$core_middle - $channel / 2.0 - $sram_height}]
 set dwell_x [expr {$core_x0 + $dwell_west_offset}]
-set spec_x [expr {$strip_x - $macro_halo - $sram_width}]
+set spec_x [expr {$strip_x - $macro_halo - $sram_width - ($revision eq "narrow" ? $strip_width : 0.0)}]
 place_sram dwell0 $dwell_x $upper_y R0
 place_sram dwell1 $dwell_x $lower_y MX
 place_sram spec0 $spec_x $upper_y R0
