@@ -262,6 +262,46 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - not read
      - 1,384,100
+   * - signoff-5
+     - ea141bd RTL, flow of 30f1e0f, release run
+     - ECO, GDS and full sign-off
+     - +0.024
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - not counted
+     - 1,450,500 cells (sign-off)
+   * - signoff-5, narrow
+     - as signoff-5, narrow outline
+     - global route, overflowed
+     - none
+     - none
+     - none
+     - 9,446
+     - not routed
+     - 90,009 placed
+     - 1,718,629 placed
+   * - place-9
+     - ea141bd RTL, flow of ce2d99c (estimates scaled to the corners)
+     - detailed route, extracted
+     - -0.057 (-0.310 placed, -0.353 tree, -0.620 global route)
+     - -0.08
+     - -0.011
+     - 0
+     - 0
+     - 88,857 placed
+     - 1,706,758 placed
+   * - narrow-1
+     - as place-9, narrow outline, own scan order (ffddfba)
+     - global route, overflowed
+     - -0.890 after the tree (-0.276 placed)
+     - -5.61
+     - +0.098
+     - 594
+     - not routed
+     - 89,057 placed
+     - 1,708,641 placed
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -288,3 +328,4 @@ Records
 - area-1: `area_account.rst`
 - signoff-4, place-7: `signoff_fourth.rst`
 - place-8, grt-1 to grt-6: `grt_repair.rst`
+- signoff-5: `signoff_fifth.rst`; place-9 and narrow-1 are described there and in the rows above
