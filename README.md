@@ -12,47 +12,51 @@ and a narrow revision that gives a full-height strip of its east edge to the pro
 |---|---|
 | ![Base layout](runs/route.png) | ![Narrow layout](runs/route_narrow.png) |
 
-*Final layouts of release run signoff-4 (runs/runs.rst): working banks along the north and south
-edges, the dwell pair at the west, the spectrum pair at the east. The base keeps the east strip
-free; the narrow revision is 177.12 um narrower (176.64 um with the core fixed since).*
+*Base: final layout of release run signoff-5. Narrow: final layout of release run signoff-4, the
+last that laid it out (runs/runs.rst). Working banks along the north and south edges, the dwell
+pair at the west, the spectrum pair at the east. The base keeps the east strip free; the narrow
+revision is 176.64 um narrower, and since fb12dbe its spectrum pair moves west with the edge.*
 
 ## Targets and results
 
-The design is not signed off. The figures come from the release run signoff-4, `make signoff`
-in a clean clone of commit 8c76010, and from `signoff run --release` on its final layouts
-(runs/signoff_fourth.rst). The release verdict is SIGNOFF FAIL at both levels: the base passed
-25 checks, DRC, LVS, equivalence, gate-level simulation and mutants among them, and failed
-slack, clocks, electrical, the die area goal and the record comparison; the narrow revision
-passed 27, the frozen logic comparison with the base among them, and failed slack, clocks,
-electrical and the die area goal.
+The design is not signed off. The figures come from release run signoff-5, `make signoff` in a
+clean clone of commit 30f1e0f followed by `signoff run --record` on the base's final layout
+(runs/signoff_fifth.rst). The base's verdict is SIGNOFF FAIL with one measured miss: 25 checks
+passed, DRC, LVS, equivalence, gate-level simulation and mutants among them; electrical failed on
+the root of the pclk register tree, which drives 32 loads against the kit's limit of 8; slack,
+clocks and the die area goal passed every measured item and failed only because their pending
+rows named misses that no longer occur; record failed because the figures moved from
+signoff-4's and was renewed by the record run. The narrow revision was not laid out in
+signoff-5: its first global route overflowed, so every layout check of its sign-off failed on
+missing files, and the pin comparison did not run.
 
-| Target | Limit | Base | Narrow |
+| Target | Limit | Base (signoff-5) | Narrow (signoff-5, signoff-4 where named) |
 |---|---|---|---|
-| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | -0.389 ns on 27 of 17,879 endpoints | -3.095 ns on one net (next -0.115 ns) |
-| Hold, every mode and corner | slack >= 0 | met (+0.054 ns at fast, flow) | met (+0.051 ns at fast, flow) |
+| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | +0.024 ns | not laid out; signoff-4: -3.095 ns on one detoured net |
+| Hold, every mode and corner | slack >= 0 | +0.054 ns at fast | not laid out |
 | Moments bit-exact to the reference model | every gate | 11 of 11 runs on RTL and both netlists | same RTL and logic |
 | Throughput (bench_cycles_per_gate) | at most 532 cycles | 390 | same RTL |
 | Latency (bench_max_latency_cycles) | at most 800 cycles | 635 in the workload, 711 over all runs | same RTL |
-| Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,253 | same netlist |
-| Die area | at most 3,078,000 and 2,806,200 um2 | 2004.00 x 1542.24 um, 3,090,649 um2, over (fixed since at 2000.64 x 1538.46) | 1826.88 x 1542.24 um, over (fixed since at 1824.00 x 1538.46) |
-| Utilization | 50% and 55% at the start | 50.0% at the floorplan, 61.4% routed | 55.0% at the floorplan, 68.0% routed |
-| Clock-pin slew at typical | at most 150 ps | 183 ps on 2 of 8,774 pins | 371 ps on 4 pins; port register skew 0.707 ns (limit 0.5) |
-| Slew, load and fanout | the kit's limits | SRAM pins clean (largest A_DOUT load 21 fF); 3 clock tree roots over the fanout limit of 8 | SRAM pins clean (25 fF) |
-| Static IR drop | at most 3% per rail | 0.19% (2.2 mV) | pass |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, 0 DRC markers, antennas and LVS pass | 0 router violations, antennas and LVS pass |
-| Power on the sustained workload | | 52.2 mW | 55.4 mW |
-| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.573 ns, pclk 0.211 ns (slow) | clk 1.015 ns, pclk 0.155 ns (slow) |
-| Netlist logic, ports and pin order against the base's final layout | kept | | pass (sign-off's frozen check) |
-| Pins against the base | only the east edge moves | | pass: west, north and south pins unchanged, 78 east pins 177.12 um west in order and pitch (runs/compare_pins.txt) |
+| Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 75,247 | same netlist |
+| Die area | at most 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um, 3,077,900 um2 | 1824.00 x 1538.46 um, 2,806,151 um2 (floorplan) |
+| Utilization | 50% and 55% at the start | 50.2% at the floorplan, 64.4% routed | 55.2% at the floorplan |
+| Clock-pin slew at typical | at most 150 ps | 49 ps, no pin over; clk port register skew 0.209 ns (limit 0.5) | not laid out; signoff-4: 371 ps, port skew 0.707 ns |
+| Slew, load and fanout | the kit's limits | fanout 32 at `clkbuf_0_pclk_regs` (limit 8), fixed in the flow since a01b798; every other pin within its limits | not laid out |
+| Static IR drop | at most 3% per rail | 0.23% (2.8 mV) | not laid out |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, DRC, antennas and LVS pass | not laid out |
+| Power on the sustained workload | | 64.7 mW (signoff-4: 52.2) | not laid out |
+| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.511 ns, pclk 0.295 ns (slow) | not laid out |
+| Netlist logic, ports and pin order against the base's final layout | kept | | not laid out; signoff-4: pass |
+| Pins against the base | only the east edge moves | | not run; signoff-4: pass (runs/compare_pins.txt) |
 
-The RTL change after freeze, the power unit's input register and the notch decode a cycle
-ahead, closed the two setup paths of signoff-2 and signoff-3, and the SRAM pin cells closed the
-electrical misses at the SRAMs. signoff-4 still misses setup on other paths, the clock-pin slew
-on two pins, the fanout limit at three clock tree roots and the die area goal, and the narrow
-revision misses setup on one detoured net. The causes of the die area, the slew of the routed
-wires and the fanout misses are fixed on the main line after 8c76010 and have not yet been
-through a release run; place-7 took that flow through global routing only. signoff/pending
-lists every open item with its figure.
+signoff-5 closed setup, the clock-pin slew and the die area goal of the base at their causes:
+the landing flops are held in their fence while the placer runs, each register that the tree
+builder left on a branching clock net gets a leaf buffer, setup repair on the global routes
+may buffer and its buffer chains are taken out, and the core is fixed. Since 30f1e0f the flow
+splits any clock net over the fanout limit (a01b798), scales its wire estimates to the corners
+as sign-off does (ce2d99c), stitches the narrow revision's scan chains by its own placement
+(ffddfba) and moves the narrow revision's spectrum pair west with the edge (fb12dbe); none of
+these has been through a release run yet. signoff/pending lists every open item with its figure.
 
 RTL freeze is declared again at commit ea141bd. The release timing reports of signoff-2 and
 signoff-3 called for it (runs/signoff_second.rst, runs/signoff_third.rst), and
@@ -80,7 +84,7 @@ exercises the hold branches that the top level never reaches.
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/fonyod_mep/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations and the pin comparison; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and `SIGNOFF_FLAGS=--release` applies the release bars, in runs of their own, since the command refuses both at once |
-| `make place REVISION=narrow` | any stage of the narrow revision, into `build/fonyod_mep_narrow/` |
+| `make place REVISION=narrow` | any stage of the narrow revision, into `build/fonyod_mep_narrow/`; its scan chains are stitched by its own placement, or in the base's order with `NARROW_CHAIN_ORDER=base` |
 | `make views` | LEF, Liberty at three corners, netlists, SPEF, SDC and the pin list from the routed database, into `build/fonyod_mep/views/` (or the narrow folder) |
 | `make compare-pins` | compares the pins and outlines of the two routed layouts |
 | `make clock-report` | insertion delay, skew and slew of the final clock trees at slow, typical and fast |
