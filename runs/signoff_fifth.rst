@@ -110,8 +110,14 @@ Findings
 - The pclk register tree's root kept 32 loads. The tree builder keeps its leaves within the
   fanout limit, but not the root of a small tree; a01b798 splits any clock net over the limit
   after the tree is built.
-- Power rose by 12.5 mW (24%) with 79,000 um2 more cell area and 320 more hold buffers. Its
-  cause by class has not been taken apart in this run.
+- Power rose by 12.5 mW (24%). Sign-off's per-instance power list (``power/instances.tsv``),
+  classed by instance name, puts all of it in the clock tree: 17.3 mW in signoff-4 and 29.4 mW
+  here, with registers (21.1 mW), logic (3.5 mW), SRAMs (7.8 mW) and hold buffers (0.1 mW)
+  unchanged. signoff-4's tree had 1,347 ``sg13g2_buf_8`` leaves (8.9 mW) and 462 trunk
+  ``sg13g2_buf_16`` (7.5 mW); signoff-5's has 1,411 ``sg13g2_buf_16`` leaves (15.3 mW), 574 trunk
+  buffers (9.8 mW) and the 152 ``sg13g2_buf_8`` leaf buffers (0.9 mW). The buf_16 leaves with
+  dummy loads came back in d17681f to keep the tree roots within the fanout limit, which the
+  split of a01b798 now does on its own; buf_8 leaves are the next power saving to try.
 - The narrow revision's global route overflowed because its scan chains followed the base's
   order across its own placement (1.29 M um of scan wiring, against 0.72 M in the base) and
   its spectrum pair stood 20 um from its east edge. Both are changed since (ffddfba, fb12dbe);
