@@ -302,6 +302,16 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - not routed
      - 89,057 placed
      - 1,708,641 placed
+   * - narrow-2
+     - as narrow-1, spectrum pair moved west with the edge (fb12dbe)
+     - global route
+     - -1.542 (-0.267 placed, -0.588 tree, -0.535 after repair)
+     - -36.72
+     - +0.071
+     - 0
+     - not routed
+     - 88,909 placed
+     - 1,706,170 placed
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -328,4 +338,4 @@ Records
 - area-1: `area_account.rst`
 - signoff-4, place-7: `signoff_fourth.rst`
 - place-8, grt-1 to grt-6: `grt_repair.rst`
-- signoff-5: `signoff_fifth.rst`; place-9 and narrow-1 are described there and in the rows above
+- signoff-5: `signoff_fifth.rst`; place-9, narrow-1 and narrow-2 are described there and in the rows above

@@ -142,3 +142,13 @@ to 6.57 M um, with 37.8% of the capacity used, but the first route still overflo
 all at the mouth of the spectrum pair's channel (x 1350 to 1450 um, y 680 to 890 um), where
 the pair stood 20 um from the narrow core's east edge between the east pins and the logic.
 fb12dbe moves the pair west with the edge.
+
+narrow-2 added fb12dbe, the spectrum pair moved west with the edge, to narrow-1 and ran from the
+floorplan through global routing. The first global route had no overflow (35.7% of the
+capacity used), so the move removed narrow-1's hotspot. Its timing did not hold: -0.267 ns
+placed, -0.588 ns after the tree, -1.051 ns on the first global routes before repair, -0.535 ns
+after repair and -1.542 ns (TNS -36.7) after the chained buffers were taken out and the second
+route ran. The worst paths run through the butterfly's multiplier (``plus_digits[3]`` and
+``less_digits[0]`` to ``quadrature_low[15..25]``), a chain of ``sg13g2_xnor2_1`` cells at 0.35 to
+0.44 ns slew each; they were at -0.36 to -0.59 ns after the tree. Why they lose a further
+nanosecond between repair and the second route was not found in this session.
