@@ -232,7 +232,8 @@ moves the utilization, not the outline. Data flows west to east along the middle
      - centre of the middle band, between the dwell and spectrum channels
    * - spec0, spec1
      - spec0 (R0) above spec1 (MX) in the east part of the middle band, west of the east strip,
-       facing a 100 um channel with the power unit at its west mouth
+       facing a 100 um channel with the power unit at its west mouth; in the narrow revision the
+       pair keeps the same distance from the east edge and lies one strip width further west
    * - filter, moment unit
      - around the spectrum pair and in the east strip
    * - mom_* pins
