@@ -52,7 +52,7 @@ place_inputs = $(HASH)/pdn.sha1 flow/scripts/wire_rc.tcl flow/scripts/place.tcl 
 cts_inputs = $(HASH)/place.sha1 flow/scripts/cts.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_report.tcl $(timing_scripts)
 grt_inputs = $(HASH)/cts.sha1 flow/scripts/grt.tcl $(timing_scripts)
 route_inputs = $(HASH)/grt.sha1 flow/scripts/drt.tcl
-eco_inputs = $(HASH)/route.sha1 flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/final_timing.tcl flow/scripts/check_supplies.tcl $(timing_scripts)
+eco_inputs = $(HASH)/route.sha1 flow/scripts/eco.tcl flow/scripts/eco_best.py flow/scripts/extract.tcl flow/scripts/final_timing.tcl flow/scripts/check_supplies.tcl $(timing_scripts)
 gds_inputs = $(HASH)/eco.sha1 flow/scripts/gds.py
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
@@ -142,7 +142,8 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb $(HASH)/route.sha1
 
 # Repair timing on the extracted wires in rounds, each on the wires that the
 # round before routed, until nothing is missed, a round gains nothing or
-# ECO_ROUNDS have run. Then write the final database and DEF.
+# ECO_ROUNDS have run. Then write the final database and DEF from the round
+# whose extracted layout misses least (eco_best.py).
 ECO_ROUNDS ?= 5
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb $(HASH)/eco.sha1
@@ -159,8 +160,9 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb $(HASH)/eco.sha1
 	  if [ "$$status" != repaired ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
 	  round=$$((round + 1)); \
 	done; \
-	echo "eco: final layout from round $$round ($$status)"; \
-	cp $$input.odb $(BUILD_DIR)/final.odb && cp $$input.def $(BUILD_DIR)/final.def
+	best=$$(python3 flow/scripts/eco_best.py $(BUILD_DIR) $$round $$status) || exit 1; \
+	echo "eco: final layout $$best, after round $$round ($$status)"; \
+	cp $(BUILD_DIR)/$$best.odb $(BUILD_DIR)/final.odb && cp $(BUILD_DIR)/$$best.def $(BUILD_DIR)/final.def
 	EXTRACT_ODB=$(BUILD_DIR)/final.odb EXTRACT_STEM=$(BUILD_DIR)/final \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/9_extract_final.log | $(call show,extract)
 	$(OPENROAD) flow/scripts/final_timing.tcl 2>&1 | tee $(LOGS)/9_final_timing.log | $(call show,final)

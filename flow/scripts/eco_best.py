@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+"""Choose the ECO round whose layout becomes the final one.
+
+Each round N writes reports/eco_N_figures.txt with the extracted figures of
+its input (setup WNS and hold WNS in seconds, and the count of slew,
+capacitance and fanout violations): round 1's input is the routed layout,
+round N's is eco_{N-1}. A round that ends stalled or clean writes its input
+again, so its figures are those of its own output. The choice is the
+measured layout with the fewest misses: hold met first, then the least
+setup miss, then the fewest electrical violations; the last round's output
+when that round repaired and was never measured is taken only when no
+measured layout meets setup and hold. In signoff-6 the rounds measured
+-0.090 ns after round 1 and -0.171 ns after round 2, and the loop kept the
+second.
+
+Usage: eco_best.py BUILD_DIR LAST_ROUND LAST_STATUS
+Prints the stem of the chosen layout (eco_N). Fails on a missing or
+unparsed figures file.
+"""
+import os
+import sys
+
+
+def read_figures(path):
+    with open(path) as handle:
+        fields = handle.read().split()
+    if len(fields) != 3:
+        raise SystemExit(f"eco_best: {path} has {len(fields)} fields, expected 3")
+    try:
+        return float(fields[0]), float(fields[1]), int(fields[2])
+    except ValueError:
+        raise SystemExit(f"eco_best: {path} is not setup, hold and a count: {' '.join(fields)}")
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit(__doc__)
+    build, last, status = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+    if last < 1 or status not in ("repaired", "stalled", "clean"):
+        raise SystemExit(f"eco_best: round {last} with status {status} is not understood")
+    reports = os.path.join(build, "reports")
+    measured = {}
+    for round_ in range(2, last + 1):
+        measured[f"eco_{round_ - 1}"] = read_figures(os.path.join(reports, f"eco_{round_}_figures.txt"))
+    if status in ("stalled", "clean"):
+        measured[f"eco_{last}"] = read_figures(os.path.join(reports, f"eco_{last}_figures.txt"))
+
+    def misses(figures):
+        setup, hold, electrical = figures
+        return (hold < 0.0, min(setup, 0.0) * -1.0, electrical)
+
+    if status == "repaired":
+        met = [stem for stem, figures in measured.items() if figures[0] >= 0.0 and figures[1] >= 0.0]
+        if not met:
+            print(f"eco_{last}")
+            return
+    if not measured:
+        raise SystemExit("eco_best: no ECO layout was measured")
+    best = min(measured, key=lambda stem: (misses(measured[stem]), -int(stem.split("_")[1])))
+    print(best)
+
+
+if __name__ == "__main__":
+    main()
