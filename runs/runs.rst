@@ -312,6 +312,26 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - not routed
      - 88,909 placed
      - 1,706,170 placed
+   * - signoff-6
+     - ea141bd RTL, flow of 4c2e27e, release run (base sign-off run early)
+     - ECO, GDS and full sign-off
+     - -0.171 (1 endpoint)
+     - -0.17
+     - +0.053
+     - 0
+     - 0
+     - not counted
+     - 1,467,100 cells (sign-off)
+   * - signoff-6, narrow
+     - as signoff-6, narrow outline
+     - detailed route, extracted, before ECO
+     - -2.214
+     - -18.87
+     - +0.034
+     - 0
+     - 0
+     - not counted
+     - not counted
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -338,4 +358,5 @@ Records
 - area-1: `area_account.rst`
 - signoff-4, place-7: `signoff_fourth.rst`
 - place-8, grt-1 to grt-6: `grt_repair.rst`
+- signoff-6: `signoff_sixth.rst`
 - signoff-5: `signoff_fifth.rst`; place-9, narrow-1 and narrow-2 are described there and in the rows above

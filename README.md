@@ -49,14 +49,22 @@ missing files, and the pin comparison did not run.
 | Netlist logic, ports and pin order against the base's final layout | kept | | not laid out; signoff-4: pass |
 | Pins against the base | only the east edge moves | | not run; signoff-4: pass (runs/compare_pins.txt) |
 
+Release run signoff-6 (clean clone of 4c2e27e, runs/signoff_sixth.rst) carried the changes
+below up to the pending rows; its base sign-off run, made as soon as the base was built, gives
+SIGNOFF FAIL with 28 checks passed, electrical, clocks and the die goal among them, and two
+failed: slack, -0.171 ns on one endpoint (the FFT shift register to `power_lower[30]`), and the
+record comparison with signoff-5's figures. Its narrow revision was routed without overflow but
+stood at -2.214 ns before its ECO rounds, and its sign-off had not finished within the session.
+The table above stays signoff-5's, the last run whose every part finished.
+
 signoff-5 closed setup, the clock-pin slew and the die area goal of the base at their causes:
 the landing flops are held in their fence while the placer runs, each register that the tree
 builder left on a branching clock net gets a leaf buffer, setup repair on the global routes
 may buffer and its buffer chains are taken out, and the core is fixed. Since 30f1e0f the flow
 splits any clock net over the fanout limit (a01b798), scales its wire estimates to the corners
 as sign-off does (ce2d99c), stitches the narrow revision's scan chains by its own placement
-(ffddfba) and moves the narrow revision's spectrum pair west with the edge (fb12dbe); none of
-these has been through a release run yet. signoff/pending lists every open item with its figure.
+(ffddfba) and moves the narrow revision's spectrum pair west with the edge (fb12dbe), all in
+signoff-6, and keeps the ECO round that misses least (2641ef8), which no release run has had. signoff/pending lists every open item with its figure.
 
 RTL freeze is declared again at commit ea141bd. The release timing reports of signoff-2 and
 signoff-3 called for it (runs/signoff_second.rst, runs/signoff_third.rst), and
