@@ -72,17 +72,16 @@ $(HASH)/route.sha1: $(HASH)/grt.sha1
 $(HASH)/eco.sha1: $(HASH)/route.sha1
 $(HASH)/gds.sha1: $(HASH)/eco.sha1
 
-# Each revision stitches its scan chains by the location of its own flops.
-# Sign-off compares scan that the RTL lacks in functional mode, where the
-# chain order plays no part, so a reorder is within the logic that the
-# narrow revision keeps; its frozen check in the next release run shows
-# it. Taking the base's order, which NARROW_CHAIN_ORDER=base still does,
-# gave the narrow revision 1.29 M um of scan wiring against the base's
-# 0.72 M, and its global routing overflowed in signoff-5. With it, the narrow
-# placement reruns when that order changes, and the base's placement is
-# brought up to date first; BASE_PLACED=1 skips that where the base was
-# just placed.
-NARROW_CHAIN_ORDER ?= own
+# The narrow revision stitches the base's scan chains in their order, because
+# sign-off's frozen logic check holds every register's inputs, the scan
+# inputs too: with chains stitched by its own placement (ffddfba), signoff-6's
+# narrow layout failed it on 8,263 registers. The base's order crosses the
+# narrow placement (1.29 M um of scan wiring in signoff-5, against 0.72 M
+# in the base); NARROW_CHAIN_ORDER=own stitches by the narrow's own flops
+# for experiments only. With the base's order, the narrow placement reruns
+# when that order changes, and the base's placement is brought up to date
+# first; BASE_PLACED=1 skips that where the base was just placed.
+NARROW_CHAIN_ORDER ?= base
 ifeq ($(REVISION)-$(NARROW_CHAIN_ORDER),narrow-base)
 SCAN_CHAINS := $(BASE_BUILD_DIR)/reports/scan_chains.txt
 place_inputs += $(SCAN_CHAINS)

@@ -13,11 +13,8 @@ Floorplan).
 Outline revisions
 =================
 
-Both revisions hold the same netlist logic in functional mode and the same ports, with eight
-scan chains on the same scan ports and clocks, and both are held to the same sign-off targets.
-Each revision stitches its chains by the location of its own flops, so the order of the flops
-along a chain differs between them: the test patterns of one revision do not serve the other,
-and the order of each is in its build's ``reports/scan_chains.txt``. They differ in their outline
+Both revisions hold the same netlist logic, the same ports and the same eight scan chains in
+the same order, and both are held to the same sign-off targets. They differ in their outline
 and east pin positions, and in what the layout may change: placement, sizing, buffering and the
 clock tree. Their timing models, parasitics and netlists are therefore written from each
 revision's own layout and must not be mixed. Both carry the cell name ``fonyod_mep``, so you
@@ -56,13 +53,12 @@ core's edge and wall the east pins and their output flops off from the logic. Th
 pin order to the base's final layout.
 
 You build the narrow revision by adding ``REVISION=narrow`` to any stage target. Its place stage
-stitches the scan chains by location as the base's does. Sign-off compares scan that the RTL
-lacks in functional mode, where the chain order plays no part. With ``NARROW_CHAIN_ORDER=base``
-the place stage takes instead the order that the base's place stage wrote to
+stitches the scan chains in the order that the base's place stage wrote to
 ``build/fonyod_mep/reports/scan_chains.txt``, and fails if a flop is missing from that list or
-extra; that order gave the narrow layout of release run signoff-5 1.29 M um of scan wiring,
-against the base's 0.72 M, and its global routing overflowed. ``make signoff`` builds and signs
-off both revisions.
+extra. Make brings the base's placement up to date first, and places the narrow revision again
+whenever the content of that file changes. Sign-off's frozen logic check holds the scan inputs
+of every register: the narrow layout of release run signoff-6, stitched by its own placement,
+failed it on 8,263 registers. ``make signoff`` builds and signs off both revisions.
 
 Pins
 ====

@@ -63,8 +63,10 @@ builder left on a branching clock net gets a leaf buffer, setup repair on the gl
 may buffer and its buffer chains are taken out, and the core is fixed. Since 30f1e0f the flow
 splits any clock net over the fanout limit (a01b798), scales its wire estimates to the corners
 as sign-off does (ce2d99c), stitches the narrow revision's scan chains by its own placement
-(ffddfba) and moves the narrow revision's spectrum pair west with the edge (fb12dbe), all in
-signoff-6, and keeps the ECO round that misses least (2641ef8), which no release run has had. signoff/pending lists every open item with its figure.
+(ffddfba, taken back after signoff-6's narrow layout failed the frozen logic check on 8,263
+registers' scan inputs) and moves the narrow revision's spectrum pair west with the edge
+(fb12dbe), all in signoff-6, and keeps the ECO round that misses least (2641ef8), which no
+release run has had. signoff/pending lists every open item with its figure.
 
 RTL freeze is declared again at commit ea141bd. The release timing reports of signoff-2 and
 signoff-3 called for it (runs/signoff_second.rst, runs/signoff_third.rst), and
@@ -92,7 +94,7 @@ exercises the hold branches that the top level never reaches.
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/fonyod_mep/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations and the pin comparison; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and `SIGNOFF_FLAGS=--release` applies the release bars, in runs of their own, since the command refuses both at once |
-| `make place REVISION=narrow` | any stage of the narrow revision, into `build/fonyod_mep_narrow/`; its scan chains are stitched by its own placement, or in the base's order with `NARROW_CHAIN_ORDER=base` |
+| `make place REVISION=narrow` | any stage of the narrow revision, into `build/fonyod_mep_narrow/`; its scan chains are stitched in the base's order, which sign-off's frozen check holds |
 | `make views` | LEF, Liberty at three corners, netlists, SPEF, SDC and the pin list from the routed database, into `build/fonyod_mep/views/` (or the narrow folder) |
 | `make compare-pins` | compares the pins and outlines of the two routed layouts |
 | `make clock-report` | insertion delay, skew and slew of the final clock trees at slow, typical and fast |
