@@ -12,16 +12,17 @@ and a narrow revision that gives a full-height strip of its east edge to the pro
 |---|---|
 | ![Base layout](runs/route.png) | ![Narrow layout](runs/route_narrow.png) |
 
-*Base: final layout of release run signoff-5. Narrow: final layout of release run signoff-4, the
-last that laid it out (runs/runs.rst). Working banks along the north and south edges, the dwell
+*Base: final layout of release run signoff-5. Narrow: final layout of release run signoff-6
+(runs/runs.rst). Working banks along the north and south edges, the dwell
 pair at the west, the spectrum pair at the east. The base keeps the east strip free; the narrow
-revision is 176.64 um narrower, and since fb12dbe its spectrum pair moves west with the edge.*
+revision is 176.64 um narrower, and its spectrum pair moves west with the edge.*
 
 ## Targets and results
 
-The design is not signed off. The figures come from release run signoff-5, `make signoff` in a
-clean clone of commit 30f1e0f followed by `signoff run --record` on the base's final layout
-(runs/signoff_fifth.rst). The base's verdict is SIGNOFF FAIL with one measured miss: 25 checks
+The design is not signed off. The base's figures come from release run signoff-5, `make signoff`
+in a clean clone of commit 30f1e0f followed by `signoff run --record` on the base's final layout
+(runs/signoff_fifth.rst), and the narrow revision's from release run signoff-6, a clean clone of
+4c2e27e (runs/signoff_sixth.rst). The base's verdict is SIGNOFF FAIL with one measured miss: 25 checks
 passed, DRC, LVS, equivalence, gate-level simulation and mutants among them; electrical failed on
 the root of the pclk register tree, which drives 32 loads against the kit's limit of 8; slack,
 clocks and the die area goal passed every measured item and failed only because their pending
@@ -30,32 +31,33 @@ signoff-4's and was renewed by the record run. The narrow revision was not laid 
 signoff-5: its first global route overflowed, so every layout check of its sign-off failed on
 missing files, and the pin comparison did not run.
 
-| Target | Limit | Base (signoff-5) | Narrow (signoff-5, signoff-4 where named) |
+| Target | Limit | Base (signoff-5) | Narrow (signoff-6) |
 |---|---|---|---|
-| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | +0.024 ns | not laid out; signoff-4: -3.095 ns on one detoured net |
-| Hold, every mode and corner | slack >= 0 | +0.054 ns at fast | not laid out |
+| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | +0.024 ns | -1.315 ns on 19 endpoints (butterfly multiplier) |
+| Hold, every mode and corner | slack >= 0 | +0.054 ns at fast | met |
 | Moments bit-exact to the reference model | every gate | 11 of 11 runs on RTL and both netlists | same RTL and logic |
 | Throughput (bench_cycles_per_gate) | at most 532 cycles | 390 | same RTL |
 | Latency (bench_max_latency_cycles) | at most 800 cycles | 635 in the workload, 711 over all runs | same RTL |
 | Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 75,247 | same netlist |
-| Die area | at most 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um, 3,077,900 um2 | 1824.00 x 1538.46 um, 2,806,151 um2 (floorplan) |
+| Die area | at most 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um, 3,077,900 um2 | 1824.00 x 1538.46 um, pass |
 | Utilization | 50% and 55% at the start | 50.2% at the floorplan, 64.4% routed | 55.2% at the floorplan |
-| Clock-pin slew at typical | at most 150 ps | 49 ps, no pin over; clk port register skew 0.209 ns (limit 0.5) | not laid out; signoff-4: 371 ps, port skew 0.707 ns |
-| Slew, load and fanout | the kit's limits | fanout 32 at `clkbuf_0_pclk_regs` (limit 8), fixed in the flow since a01b798; every other pin within its limits | not laid out |
-| Static IR drop | at most 3% per rail | 0.23% (2.8 mV) | not laid out |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, DRC, antennas and LVS pass | not laid out |
-| Power on the sustained workload | | 64.7 mW (signoff-4: 52.2) | not laid out |
-| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.511 ns, pclk 0.295 ns (slow) | not laid out |
-| Netlist logic, ports and pin order against the base's final layout | kept | | not laid out; signoff-4: pass |
-| Pins against the base | only the east edge moves | | not run; signoff-4: pass (runs/compare_pins.txt) |
+| Clock-pin slew at typical | at most 150 ps | 49 ps, no pin over; clk port register skew 0.209 ns (limit 0.5) | pass |
+| Slew, load and fanout | the kit's limits | fanout 32 at `clkbuf_0_pclk_regs` (limit 8), fixed in the flow since a01b798; every other pin within its limits | pass |
+| Static IR drop | at most 3% per rail | 0.23% (2.8 mV) | pass |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, DRC, antennas and LVS pass | pass |
+| Power on the sustained workload | | 64.7 mW (signoff-4: 52.2) | not read |
+| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.511 ns, pclk 0.295 ns (slow) | not read |
+| Netlist logic, ports and pin order against the base's final layout | kept | | fails: scan inputs of 8,263 registers differ (own chain order, taken back in f2a6daf) |
+| Pins against the base | only the east edge moves | | pass (runs/compare_pins.txt) |
 
 Release run signoff-6 (clean clone of 4c2e27e, runs/signoff_sixth.rst) carried the changes
 below up to the pending rows; its base sign-off run, made as soon as the base was built, gives
 SIGNOFF FAIL with 28 checks passed, electrical, clocks and the die goal among them, and two
 failed: slack, -0.171 ns on one endpoint (the FFT shift register to `power_lower[30]`), and the
-record comparison with signoff-5's figures. Its narrow revision was routed without overflow but
-stood at -2.214 ns before its ECO rounds, and its sign-off had not finished within the session.
-The table above stays signoff-5's, the last run whose every part finished.
+record comparison with signoff-5's figures. The base column above stays signoff-5's, whose base
+met setup. signoff-6's narrow revision gives SIGNOFF FAIL with 26 checks passed and frozen,
+slack, clocks, electrical and record failed; clocks and electrical only on stale pending rows,
+frozen on the scan order that f2a6daf takes back.
 
 signoff-5 closed setup, the clock-pin slew and the die area goal of the base at their causes:
 the landing flops are held in their fence while the placer runs, each register that the tree
