@@ -332,6 +332,16 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - not counted
      - not counted
+   * - narrow-3
+     - flow of f2a6daf, narrow outline, base scan order, spectrum pair moved
+     - first global route (repair not finished)
+     - -1.180 before repair (-0.183 placed, -0.477 tree)
+     - not read
+     - +0.152 after the tree
+     - 0
+     - not routed
+     - not counted
+     - not counted
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -358,5 +368,5 @@ Records
 - area-1: `area_account.rst`
 - signoff-4, place-7: `signoff_fourth.rst`
 - place-8, grt-1 to grt-6: `grt_repair.rst`
-- signoff-6: `signoff_sixth.rst`
+- signoff-6, narrow-3: `signoff_sixth.rst`
 - signoff-5: `signoff_fifth.rst`; place-9, narrow-1 and narrow-2 are described there and in the rows above

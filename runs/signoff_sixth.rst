@@ -114,5 +114,8 @@ build/signoff/narrow-frozen`` compared it with the base's final layout of the sa
 The narrow revision had stitched its scan chains by its own placement (ffddfba), on the reading
 that sign-off compares inserted scan in functional mode. The check holds every register's
 inputs, the scan inputs too, so that reading was wrong and the reorder is not allowed. f2a6daf
-takes the base's order again. narrow-3 (base order, spectrum pair moved) is the run that tests
-whether the narrow revision then routes.
+takes the base's order again. narrow-3 took f2a6daf's narrow revision (the base's scan order
+from signoff-6's base, the spectrum pair moved west) from placement into global routing: placed
+-0.183 ns, -0.477 ns after the tree, and a first global route with no overflow (41.35% of the
+capacity used, against signoff-5's 9,446 overflows with the pair at its base place), at
+-1.180 ns before repair. Its repair and second route had not finished within the session.
