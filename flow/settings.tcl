@@ -99,6 +99,14 @@ set clock_leaf_buffer sg13g2_buf_8
 # Timing repair
 set hold_margin 0.1
 set eco_hold_margin 0.05
+# The ECO buffers drivers on up to this many failing paths whose output
+# slew stays above this limit after sizing, in ns, with this cell
+set eco_buffer_paths 100
+set eco_buffer_slew 0.35
+set eco_buffer sg13g2_buf_4
+# A new ECO buffer legalized farther than this from its driver, in um, is
+# taken out again
+set eco_buffer_reach 20
 set setup_repair_tns 100
 
 # Global route capacity kept free per layer

@@ -62,7 +62,11 @@ if {$round > 1} {
   set last [open $reports/eco_[expr {$round - 1}]_figures.txt]
   lassign [read $last] last_setup last_hold last_electrical
   close $last
-  if {$setup_worst < $last_setup + 0.005 && $hold_worst < $last_hold + 0.005 && $electrical >= $last_electrical} {
+  # The figures are in seconds: a round gains when it moves setup or hold
+  # by 5 ps or removes an electrical violation. Up to eco-5 the margin was
+  # written as 0.005, read as 5 ms, so that only fewer electrical
+  # violations counted as a gain.
+  if {$setup_worst < $last_setup + 5e-12 && $hold_worst < $last_hold + 5e-12 && $electrical >= $last_electrical} {
     set stalled 1
   }
 }
@@ -97,11 +101,54 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 
-  # Repair slew, capacitance and fanout, then setup by sizing and hold, on
-  # the extracted wires. Without a wire length limit here, because on the
-  # routed wires that limit put weak buffers into long paths and cost 0.4 ns.
+  # Repair slew, capacitance and fanout on the extracted wires. Without a
+  # wire length limit here, because on the routed wires that limit put weak
+  # buffers into long paths and cost 0.4 ns.
   global_route -start_incremental
   repair_design
+
+  # Buffer each driver on a failing path whose output slew is above
+  # eco_buffer_slew, before sizing: a pin swap or a resized cell leaves its
+  # nets without their extracted wires, so that after sizing a failing
+  # path can read as met (eco-5). The misses that sizing left in
+  # signoff-6 end in cells that have no larger size in the library: an
+  # sg13g2_nand4_1 at 0.586 ns slew into 31 fF in the base, sg13g2_xor2_1
+  # cells at 0.66 to 0.72 ns in the narrow revision. The buffer goes beside
+  # the driver and takes every load, so the routed wire stays with the
+  # buffer. A round that makes things worse is not kept, since the final
+  # layout is the round that misses least.
+  set buffered {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_buffer_paths \
+                      -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      # From the endpoint back to the launching register
+      if {![$pin is_driver]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$db_inst getMaster] isSequential]} {
+        break
+      }
+      if {[get_property $pin slew_max] < $eco_buffer_slew} {
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {$net in $buffered} {
+        continue
+      }
+      lappend buffered $net
+      set dbu [$block getDefUnits]
+      lassign [$db_inst getLocation] x y
+      insert_buffer -buffer_cell $eco_buffer -net $net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco${round}_buffer_[llength $buffered]
+    }
+  }
+  puts "eco: [llength $buffered] slow drivers on failing paths buffered"
+
+  # Then repair setup by sizing. The resizer's own buffering does nothing
+  # here: with only extracted parasitics it has no wire estimate to buffer
+  # on (RSZ-0075 on every driver, eco-5).
   repair_timing -setup -repair_tns 100 -skip_buffering -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -124,6 +171,49 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # Take a new buffer out again where legalization put it farther than
+  # eco_buffer_reach from its driver: its driver then drives the wire to
+  # the buffer as well. In eco-6, on signoff-6's narrow layout, buffers
+  # beside the butterfly multiplier in its full gap at the west edge went
+  # 22 to 140 um from their drivers, and the round went from -1.315 to
+  # -2.970 ns.
+  set taken_out 0
+  foreach inst [$block getInsts] {
+    if {![string match eco${round}_buffer_* [$inst getName]]} {
+      continue
+    }
+    set buffer_in [[$inst findITerm A] getNet]
+    set buffer_out [[$inst findITerm X] getNet]
+    set driver NULL
+    foreach iterm [$buffer_in getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "eco: [$inst getName] has no driver"
+    }
+    lassign [$inst getLocation] bx by
+    lassign [$driver getLocation] dx dy
+    if {abs($bx - $dx) + abs($by - $dy) <= $eco_buffer_reach * [$block getDefUnits]} {
+      continue
+    }
+    foreach iterm [$buffer_out getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $buffer_in
+      }
+    }
+    foreach bterm [$buffer_out getBTerms] {
+      $bterm disconnect
+      $bterm connect $buffer_in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffer_out
+    incr taken_out
+  }
+  puts "eco: $taken_out buffers legalized too far from their drivers taken out"
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

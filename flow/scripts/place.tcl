@@ -44,6 +44,27 @@ foreach lower $macros {
   }
 }
 
+# Keep the logic out of a narrow gap between the core's west edge and a
+# macro's halo while placing globally. The landing fence lies in that gap
+# beside the dwell pair, and legalization pushes the cells that global
+# placement put into the fence out into the rest of the gap: in signoff-6's
+# narrow revision the butterfly multiplier was wedged into that 40 um gap
+# beside dwell0, with its nets stretched over 100 to 250 um up and down the
+# edge, on all 19 failing paths (-1.315 ns). The landing cells are held in
+# place while placing, and legalization and repair may still use the gap.
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set gap_end [expr {[$box xMin] - round($macro_halo * $dbu)}]
+  if {$gap_end > [$core xMin] && $gap_end - [$core xMin] < $channel * $dbu} {
+    set region [list [expr {double([$core xMin]) / $dbu}] \
+      [expr {double([$box yMin]) / $dbu - $macro_halo}] [expr {double($gap_end) / $dbu}] \
+      [expr {double([$box yMax]) / $dbu + $macro_halo}]]
+    create_blockage -region $region -soft
+    puts "place: gap west of [$inst getName] kept free while placing ([format %.1f [expr {double($gap_end - [$core xMin]) / $dbu}]] um wide)"
+  }
+}
+
 # Hold the landing flops and the cells between them and the stream pins in
 # the landing fence while placing globally, so that the placer pulls their
 # loads toward the west edge. Placed elsewhere and moved into the fence
