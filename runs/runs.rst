@@ -342,6 +342,106 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - not routed
      - not counted
      - not counted
+   * - grt-7
+     - narrow-3 tree, chains of 4 or more taken out, 3 threads
+     - global route
+     - -1.676
+     - -33.98
+     - +0.033
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - grt-8
+     - narrow-3 tree, no chain taken out, 3 threads
+     - global route
+     - -1.901
+     - -40.27
+     - +0.049
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - grt-9
+     - signoff-6 base tree, chains of 4 or more taken out, 3 threads
+     - global route
+     - -0.609
+     - -16.16
+     - -0.070
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - grt-10
+     - signoff-6 base tree, no chain taken out, 3 threads
+     - global route
+     - -0.775
+     - -18.71
+     - -0.094
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - grt-11
+     - signoff-6 base tree, every chain taken out (flow of f2a6daf), 3 threads
+     - global route
+     - -0.493
+     - -17.78
+     - -0.053
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - grt-12
+     - narrow-3 tree, every chain taken out (flow of f2a6daf), 3 threads
+     - global route
+     - -1.665
+     - -33.26
+     - +0.055
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - narrow-4
+     - narrow, west gap kept free while placing, chains of 4 or more taken out, 3 threads
+     - global route
+     - -0.756 (-0.257 placed, -0.349 tree)
+     - -27.77
+     - +0.059
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - place-10
+     - base, as narrow-4, 4 threads
+     - global route
+     - -0.539 (-0.028 placed, -0.224 tree)
+     - -11.55
+     - +0.031
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - eco-5
+     - one ECO round with driver buffering on signoff-6's base round-1 layout
+     - ECO route, extracted
+     - +0.048 (from -0.090)
+     - 0
+     - +0.053
+     - 0
+     - 0 router violations
+     - not counted
+     - not counted
+   * - eco-6
+     - ECO rounds with driver buffering on signoff-6's narrow final layout
+     - ECO route, extracted
+     - -1.118 (from -1.315; -2.970 without the reach limit)
+     - -10.69
+     - +0.055
+     - 0
+     - 0 router violations
+     - not counted
+     - not counted
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -370,3 +470,4 @@ Records
 - place-8, grt-1 to grt-6: `grt_repair.rst`
 - signoff-6, narrow-3: `signoff_sixth.rst`
 - signoff-5: `signoff_fifth.rst`; place-9, narrow-1 and narrow-2 are described there and in the rows above
+- grt-7 to grt-12, narrow-4, place-10, eco-5, eco-6, signoff-7: `signoff_seventh.rst`

@@ -1,0 +1,158 @@
+=========
+signoff-7
+=========
+
+This record holds the runs that led to commit 3bbbdcd and the release run signoff-7 built from
+it. Every figure is the flow's own (OpenROAD on the flow's estimates or extracted wires) at the
+slow corner unless it is named as sign-off's.
+
+Why the narrow revision missed
+==============================
+
+signoff-6's narrow revision failed setup by 1.315 ns on 19 endpoints, all on the butterfly
+multiplier. The cells of its worst path (``plus_digits[1]`` to ``quadrature_low[24]``) were read
+from the final layout: 11 of the 15 stand between x = 38 and 67 um and y = 869 and 941 um,
+that is in the 40 um gap between the core's west edge and the halo of the dwell pair, above
+and beside the landing fence (x 30 to 60 um, y 659 to 879 um), and their loads lie 50 to
+250 um up and down the edge (y 763 to 1,035 um). The multiplier's 150 registers spread over
+y = 782 to 1,501 um (base: 964 to 1,418 um). The likely mechanism, read from the scripts and
+not traced cell by cell: the landing cells are held in the fence while the placer runs, but the
+fence becomes an exclusive region only for legalization, so the placer fills the rest of the
+fence with logic and legalization then pushes that logic out into the rest of the gap. The base shows the same on a smaller scale (its multiplier cells at x 47 to
+60 um, y 941 to 945 um).
+
+Fix: global placement now keeps a soft blockage over a gap narrower than a channel (100 um)
+between the core's west edge and a macro's halo; legalization and repair may still use it.
+Only the dwell pair's gaps qualify (40.4 um wide) in both outlines.
+
+ECO on extracted wires
+======================
+
+Two faults were found in the ECO stage while testing buffering on signoff-6's layouts (eco-5
+on the base's round-1 layout, -0.090 ns; eco-6 on the narrow revision's final layout,
+-1.315 ns):
+
+- With ``-skip_buffering`` taken away, the resizer inserted nothing: ``RSZ-0075 makeBufferedNet
+  failed`` on every driver, since the ECO annotates only extracted parasitics and the resizer
+  has no wire estimate to buffer on. The stage now buffers each driver on a failing path whose
+  output slew is above 0.35 ns (an ``sg13g2_buf_4`` beside the driver, taking every load),
+  before sizing, since a pin swap or resize leaves the touched nets without extracted wires
+  and a failing path then reads as met (after sizing, eco-5 found no failing path to buffer).
+- The stall rule compared the figures, which are in seconds, against a margin of 0.005, so
+  that only a drop in electrical violations counted as a gain. It now uses 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input layout
+     - Buffers kept
+     - Before (ns)
+     - After the ECO route, extracted (ns)
+   * - eco-5
+     - signoff-6 base, round 1 output
+     - 2 (2.4 and 5.7 um from their drivers)
+     - -0.090
+     - +0.048
+   * - eco-6, first
+     - signoff-6 narrow, final
+     - 15 (legalized 22 to 140 um from their drivers in the full gap)
+     - -1.315
+     - -2.970
+   * - eco-6, with the reach limit
+     - signoff-6 narrow, final
+     - 5 of 20; 15 taken out again, over 20 um away
+     - -1.315
+     - -1.118
+   * - eco-6, second round
+     - the round above
+     - 4 of 15
+     - -1.118
+     - -1.132
+
+After eco-6's first round the stage takes a new buffer out again where legalization put it over
+20 um from its driver.
+
+Buffer chains at global route
+=============================
+
+Setup repair on the global routes strings buffers into chains, which the flow takes out before
+the second route. Whether to take out only long chains was tried on the trees of signoff-6's
+base and of narrow-3 at three threads each (grt-11 repeats signoff-6's own global-route figure
+at six threads exactly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Chains taken out
+     - Setup after the second route (ns)
+     - TNS (ns)
+   * - grt-11
+     - signoff-6 base
+     - all (276 buffers)
+     - -0.493
+     - -17.78
+   * - grt-9
+     - signoff-6 base
+     - 4 buffers or longer
+     - -0.609
+     - -16.16
+   * - grt-10
+     - signoff-6 base
+     - none
+     - -0.775
+     - -18.71
+   * - grt-12
+     - narrow-3
+     - all
+     - -1.665
+     - -33.26
+   * - grt-7
+     - narrow-3
+     - 4 buffers or longer
+     - -1.676
+     - -33.98
+   * - grt-8
+     - narrow-3
+     - none
+     - -1.901
+     - -40.27
+
+Taking out every chain stays: it is best on the base and level with the long-chain rule on the
+narrow revision.
+
+Placement with the gap kept free
+================================
+
+Both runs take out chains of four or longer at global route (the rule of grt-7 and grt-9), so
+they compare with those rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline, threads
+     - Placed (ns)
+     - After the tree (ns)
+     - After global-route repair (ns)
+     - Without the gap kept free
+   * - narrow-4
+     - narrow, base scan order of signoff-6, 3
+     - -0.257
+     - -0.349
+     - -0.756 (TNS -27.77)
+     - grt-7: -1.676 (TNS -33.98)
+   * - place-10
+     - base, 4
+     - -0.028
+     - -0.224
+     - -0.539 (TNS -11.55)
+     - grt-9: -0.609 (TNS -16.16)
+
+In narrow-4 the multiplier's registers lie between y = 956 and 1,486 um and the cells of
+signoff-6's worst path within 45 um of each other (x 63 to 108 um, y 964 to 994 um). Its worst
+path at global route is now the power unit's (``u_power.upper_power[3]`` to
+``spec_gate_outside_sum[37]``, a 30-stage carry path, with its launch clock 0.2 ns later than
+its capture clock).
