@@ -1,19 +1,19 @@
 name,figure,value
 fonyod_mep,bench_cycles_per_gate,390
 fonyod_mep,bench_max_latency_cycles,635
-fonyod_mep,cell_area_um2,1.45047e+06
+fonyod_mep,cell_area_um2,1.45907e+06
 fonyod_mep,core_area_um2,2.86752e+06
 fonyod_mep,die_area_um2,3.0779e+06
 fonyod_mep,excepted_endpoints,3878
 fonyod_mep,exceptions,14
-fonyod_mep,hold_slack_ns,0.053708
+fonyod_mep,hold_slack_ns,0.056476
 fonyod_mep,max_delays_ns,67.5
 fonyod_mep,period_ns,7.5
-fonyod_mep,power_mw,64.6713
-fonyod_mep,setup_slack_ns,0.023508
+fonyod_mep,power_mw,63.7924
+fonyod_mep,setup_slack_ns,0.015205
 fonyod_mep,synth_cells,75247
 fonyod_mep,timed_endpoints,53398
-fonyod_mep,wire_length_um,4.51566e+06
+fonyod_mep,wire_length_um,4.50496e+06
 fonyod_mep_narrow,bench_cycles_per_gate,390
 fonyod_mep_narrow,bench_max_latency_cycles,635
 fonyod_mep_narrow,cell_area_um2,1.3841e+06

@@ -156,3 +156,59 @@ signoff-6's worst path within 45 um of each other (x 63 to 108 um, y 964 to 994 
 path at global route is now the power unit's (``u_power.upper_power[3]`` to
 ``spec_gate_outside_sum[37]``, a 30-stage carry path, with its launch clock 0.2 ns later than
 its capture clock).
+
+Register clock arrivals by branch
+=================================
+
+The own skew target (0.3 ns) is still missed (signoff-6: 0.673 ns). The clk registers' clock
+arrivals of signoff-6's final base layout were read by branch at the slow corner on its
+extracted wires (an analysis script outside the flow; 8,095 registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Mean arrival (ns)
+     - Range (ns)
+   * - all
+     - 8,095
+     - 2.367
+     - 2.118 to 2.791
+   * - behind u_window_table's clock gate
+     - 512
+     - 2.138
+     - 2.118 to 2.154
+   * - behind u_ingest's clock gate
+     - 362
+     - 2.177
+     - 2.150 to 2.272
+   * - behind u_fft's clock gate
+     - 738
+     - 2.320
+     - 2.163 to 2.466
+   * - behind u_moment's clock gate
+     - 1,590
+     - 2.358
+     - 2.193 to 2.529
+   * - behind u_filter's clock gate
+     - 3,720
+     - 2.382
+     - 2.195 to 2.791
+   * - behind u_power's clock gate
+     - 659
+     - 2.453
+     - 2.301 to 2.517
+   * - no clock gate
+     - 514
+     - 2.597
+     - 2.422 to 2.781
+   * - with a leaf buffer for a far sink
+     - 130
+     - 2.508
+     - 2.156 to 2.791
+
+The ungated registers sit 20 or 21 drivers below the clock port, against 14 or 15 for most gated
+ones, and arrive 0.23 ns after the mean; the far-sink leaf buffers add about 0.14 ns to their
+130 registers. Balancing the ungated branch against the gated ones is the next step on skew;
+nothing was changed for it in this release.
