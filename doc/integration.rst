@@ -58,7 +58,8 @@ stitches the scan chains in the order that the base's place stage wrote to
 extra. Make brings the base's placement up to date first, and places the narrow revision again
 whenever the content of that file changes. Sign-off's frozen logic check holds the scan inputs
 of every register: the narrow layout of release run signoff-6, stitched by its own placement,
-failed it on 8,263 registers. ``make signoff`` builds and signs off both revisions.
+failed it on 8,263 registers, and that of release run signoff-8, stitched in the base's order,
+passed it. ``make signoff`` builds and signs off both revisions.
 
 Pins
 ====
@@ -210,11 +211,12 @@ clock tree against those figures. The port budgets under Port timing count from 
 arrival at the block's registers, and the large hold values at the pins below assume that
 balance.
 
-The figures below come from the base revision's signoff-1 layout. The narrow revision's models
-are written from its own layout in the same way, and its figures differ with its placement and
-clock tree.
+The figures below were read from the views of release run signoff-8 (commit 5f21c70) by
+``make view-figures`` (``flow/scripts/view_figures.py``), which prints these rows: the smaller
+and larger of rise and fall for the insertion delays, the larger for the other arcs. Each revision's models are
+written from its own layout, and its figures differ with its placement and clock tree.
 
-.. list-table:: Port timing in the base models written from the signoff-1 layout (ns)
+.. list-table:: Port timing in the base models of signoff-8 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -223,21 +225,51 @@ clock tree.
      - typical
      - fast
    * - ``clk`` insertion delay, min to max
-     - 2.15 to 3.10
-     - 1.39 to 2.06
-     - 0.96 to 1.44
+     - 1.34 to 2.68
+     - 0.86 to 1.77
+     - 0.60 to 1.23
    * - ``pclk`` insertion delay, min to max
-     - 1.37 to 1.85
-     - 0.90 to 1.24
-     - 0.62 to 0.88
+     - 1.06 to 1.32
+     - 0.70 to 0.86
+     - 0.48 to 0.59
    * - ``clk`` to ``mom_power[0]`` at 20 fF
-     - 4.19
-     - 2.63
-     - 1.75
+     - 3.39
+     - 2.16
+     - 1.47
    * - ``dwell_i[0]`` setup, hold
-     - -1.47, 1.63
-     - -0.99, 1.09
-     - -0.73, 0.81
+     - -1.24, 1.35
+     - -0.84, 0.90
+     - -0.63, 0.67
+
+.. list-table:: Port timing in the narrow models of signoff-8 (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - ``clk`` insertion delay, min to max
+     - 1.40 to 2.76
+     - 0.90 to 1.83
+     - 0.62 to 1.28
+   * - ``pclk`` insertion delay, min to max
+     - 1.12 to 1.30
+     - 0.71 to 0.84
+     - 0.49 to 0.57
+   * - ``clk`` to ``mom_power[0]`` at 20 fF
+     - 3.45
+     - 2.20
+     - 1.49
+   * - ``dwell_i[0]`` setup, hold
+     - -1.24, 1.36
+     - -0.81, 0.88
+     - -0.59, 0.63
+
+The flow's own measurement of the same layouts gives the ``clk`` registers' clock arrival at slow
+as 2.026 to 2.703 ns in the base and 2.136 to 2.841 ns in the narrow revision (the signoff-8 run
+record). The models' minimum on ``clk`` lies below that; which clock pin gives it was not
+traced.
 
 The models leave out the following:
 

@@ -75,3 +75,9 @@ check-views-selftest: $(view_files)
 	! VIEWS_DIR=$(VIEWS_DAMAGED) DESIGN=$(DESIGN) $(OPENROAD) flow/scripts/check_views.tcl > $(LOGS)/check_views_selftest.log 2>&1
 	grep -q '^FAIL LEF ports: .*dwell_last' $(LOGS)/check_views_selftest.log
 	@echo "selftest: check-views fails on a LEF without dwell_last"
+
+# Port-timing figures of the Liberty views, as the list-table rows of the
+# integration notes
+.PHONY: view-figures
+view-figures: $(foreach corner,$(VIEW_CORNERS),$(view_base)_$(corner).lib)
+	python3 flow/scripts/view_figures.py $(VIEWS_DIR) $(DESIGN)

@@ -442,6 +442,56 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0 router violations
      - not counted
      - not counted
+   * - signoff-7
+     - ea141bd RTL, flow of 3bbbdcd, release run; base record run only (the machine stopped)
+     - ECO, GDS and record sign-off of the base
+     - +0.015
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - not counted
+     - 1,459,070 cells (sign-off)
+   * - signoff-7, narrow
+     - as signoff-7, narrow outline
+     - ECO and GDS; sign-off did not run
+     - +0.014 (flow)
+     - 0
+     - +0.055 (flow)
+     - 0
+     - 0
+     - not counted
+     - not counted
+   * - cts-14
+     - signoff-8's base placement, ``clock_tree_synthesis -balance_levels``, 3 threads
+     - clock tree and its repair
+     - -0.224 (the same tree as signoff-8; the option is obsolete, CTS-0132)
+     - -0.66
+     - +0.100
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - signoff-8
+     - ea141bd RTL, flow of 5f21c70 (that of 3bbbdcd), release run on a new machine
+     - ECO, GDS and full sign-off
+     - +0.005
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 74,253
+     - 1,466,570 cells (sign-off)
+   * - signoff-8, narrow
+     - as signoff-8, narrow outline
+     - ECO, GDS and full sign-off
+     - +0.045
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 74,253
+     - 1,479,580 cells (sign-off)
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -471,3 +521,4 @@ Records
 - signoff-6, narrow-3: `signoff_sixth.rst`
 - signoff-5: `signoff_fifth.rst`; place-9, narrow-1 and narrow-2 are described there and in the rows above
 - grt-7 to grt-12, narrow-4, place-10, eco-5, eco-6, signoff-7: `signoff_seventh.rst`
+- signoff-8, cts-14: `signoff_eighth.rst`

@@ -212,3 +212,51 @@ The ungated registers sit 20 or 21 drivers below the clock port, against 14 or 1
 ones, and arrive 0.23 ns after the mean; the far-sink leaf buffers add about 0.14 ns to their
 130 registers. Balancing the ungated branch against the gated ones is the next step on skew;
 nothing was changed for it in this release.
+
+Release run signoff-7
+=====================
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` in a clean clone of 3bbbdcd. The machine
+stopped while the run's own sign-off runs and the narrow revision's record run were going, and
+its build went with it, so that this run has no release verdict and no pin comparison. The
+figures below were read from its flow log while it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - Narrow revision
+   * - placed
+     - +0.006 ns
+     - -0.084 ns
+   * - after the tree and its repair
+     - -0.166 ns
+     - -0.121 ns
+   * - after global-route repair
+     - -0.336 ns (TNS -9.89)
+     - -0.347 ns (TNS -17.05)
+   * - routed, extracted, before the ECO
+     - -0.004 ns
+     - -0.426 ns (TNS -11.2)
+   * - ECO rounds
+     - round 1 (2 drivers buffered): +0.015 ns, no miss left
+     - -0.008, then +0.014 ns; stalled at round 4
+   * - final
+     - setup +0.015 ns, hold +0.056 ns at fast
+     - setup +0.014 ns, hold +0.055 ns at fast
+   * - routed utilization
+     - 64.7%
+     - 72.1%
+   * - clk register skew at slow (own target 0.3 ns)
+     - 0.806 ns: fails
+     - 0.715 ns: fails
+
+The base's own scripts (scan shift through all eight chains, the reset check, outline, strip,
+channels and TopMetal2) passed but for the skew. ``signoff run signoff/fonyod_mep.toml --record``
+on the base's final layout, from a clone of the same commit, gave::
+
+    SIGNOFF PASS fonyod_mep: 29 passed
+
+with setup +0.015 ns (``u_fft.shift[1]`` to ``power_lower[31]``), hold +0.056 ns, 63.8 mW and
+port skew 0.315 ns on ``clk``; it wrote the base rows of signoff.csv in c8d39c3.
