@@ -473,8 +473,8 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - not counted
      - not counted
    * - signoff-8
-     - ea141bd RTL, flow of 5f21c70 (that of 3bbbdcd), release run on a new machine
-     - ECO, GDS and full sign-off
+     - ea141bd RTL, flow of 5f21c70 (that of 3bbbdcd), release run on a new machine; release verdicts at 2628250
+     - ECO, GDS and full sign-off: SIGNOFF PASS
      - +0.005
      - 0
      - +0.051
@@ -484,7 +484,7 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 1,466,570 cells (sign-off)
    * - signoff-8, narrow
      - as signoff-8, narrow outline
-     - ECO, GDS and full sign-off
+     - ECO, GDS and full sign-off: SIGNOFF PASS
      - +0.045
      - 0
      - +0.059

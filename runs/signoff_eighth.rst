@@ -149,3 +149,21 @@ north and south pins unchanged, the 78 east pins moved west by the 176.64 um str
 order and pitch. Both revisions' views were built and ``make check-views`` passed for each.
 The own checks passed but for the clk register skew of both revisions (table above), so that
 ``make signoff`` ends with ``signoff: a part failed``.
+
+Release verdicts
+================
+
+Commit 2628250 renews runs/signoff.csv from the two record runs and changes no input of a flow
+stage. ``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` at that commit, in the clone that
+built signoff-8, found every stage current, ran the own checks, both sign-off runs side by side
+and the pin comparison again (26 minutes)::
+
+    SIGNOFF PASS fonyod_mep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fonyod_mep_narrow: 31 passed; not applicable: rebuilt, levels, faults
+    pins: only the east edge moved
+    FAIL clock clk slow: insertion 2.026 to 2.703 ns, skew 0.677 ns, limit 0.3 ns
+    FAIL clock clk slow: insertion 2.136 to 2.841 ns, skew 0.705 ns, limit 0.3 ns
+    signoff: a part failed, see above
+
+Both record checks passed against the renewed rows. The two ``FAIL`` lines are the own skew
+measurement of the base and of the narrow revision; every other own script passed.

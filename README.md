@@ -12,63 +12,61 @@ and a narrow revision that gives a full-height strip of its east edge to the pro
 |---|---|
 | ![Base layout](runs/route.png) | ![Narrow layout](runs/route_narrow.png) |
 
-*Base: final layout of release run signoff-5. Narrow: final layout of release run signoff-6
-(runs/runs.rst). Working banks along the north and south edges, the dwell
-pair at the west, the spectrum pair at the east. The base keeps the east strip free; the narrow
-revision is 176.64 um narrower, and its spectrum pair moves west with the edge.*
+*Final layouts of release run signoff-8 (runs/runs.rst). Working banks along the north and
+south edges, the dwell pair at the west, the spectrum pair at the east. The base keeps the east
+strip free; the narrow revision is 176.64 um narrower, and its spectrum pair moves west with the
+edge.*
 
 ## Targets and results
 
-The design is not signed off. The base's figures come from release run signoff-5, `make signoff`
-in a clean clone of commit 30f1e0f followed by `signoff run --record` on the base's final layout
-(runs/signoff_fifth.rst), and the narrow revision's from release run signoff-6, a clean clone of
-4c2e27e (runs/signoff_sixth.rst). The base's verdict is SIGNOFF FAIL with one measured miss: 25 checks
-passed, DRC, LVS, equivalence, gate-level simulation and mutants among them; electrical failed on
-the root of the pclk register tree, which drives 32 loads against the kit's limit of 8; slack,
-clocks and the die area goal passed every measured item and failed only because their pending
-rows named misses that no longer occur; record failed because the figures moved from
-signoff-4's and was renewed by the record run. The narrow revision was not laid out in
-signoff-5: its first global route overflowed, so every layout check of its sign-off failed on
-missing files, and the pin comparison did not run.
+Release 1.0 is commit 2628250. Its release run, signoff-8, gives SIGNOFF PASS for `fonyod_mep`
+(30 checks passed) and for `fonyod_mep_narrow` (31 passed, the frozen logic check against the
+base's final layout among them), and the pin comparison passes. One target of the project's own
+is missed: the clk register clock skew, 0.677 ns in the base and 0.705 ns in the narrow
+revision against the flow's target of 0.3 ns, after the tree variants cts-6 to cts-14. It stays
+open in signoff/pending, and `make signoff` reports that own check as failed. The release bar
+asks for every own script to pass as well, so by that bar the design is not signed off: the
+machine's sign-off passes both levels, and the skew target is open.
 
-| Target | Limit | Base (signoff-5) | Narrow (signoff-6) |
+The layouts were built by `make signoff THREADS=6 SIGNOFF_FLAGS=--release` in a clean clone of
+commit 5f21c70 (runs/signoff_eighth.rst). The figures below are sign-off's, from
+`signoff run --record` on those layouts (runs/signoff.csv), unless named as the flow's own.
+The release verdicts come from `make signoff SIGNOFF_FLAGS=--release` at commit 2628250 in the
+same clone. That commit renews runs/signoff.csv from the record runs and changes no input of a
+flow stage, so every stage was found current and only the own checks, the sign-off runs and the
+pin comparison ran again.
+
+| Target | Limit | Base (signoff-8) | Narrow (signoff-8) |
 |---|---|---|---|
-| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | +0.024 ns | -1.315 ns on 19 endpoints (butterfly multiplier) |
-| Hold, every mode and corner | slack >= 0 | +0.054 ns at fast | met |
-| Moments bit-exact to the reference model | every gate | 11 of 11 runs on RTL and both netlists | same RTL and logic |
-| Throughput (bench_cycles_per_gate) | at most 532 cycles | 390 | same RTL |
-| Latency (bench_max_latency_cycles) | at most 800 cycles | 635 in the workload, 711 over all runs | same RTL |
-| Cells (synthesis, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 75,247 | same netlist |
-| Die area | at most 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um, 3,077,900 um2 | 1824.00 x 1538.46 um, pass |
-| Utilization | 50% and 55% at the start | 50.2% at the floorplan, 64.4% routed | 55.2% at the floorplan |
-| Clock-pin slew at typical | at most 150 ps | 49 ps, no pin over; clk port register skew 0.209 ns (limit 0.5) | pass |
-| Slew, load and fanout | the kit's limits | fanout 32 at `clkbuf_0_pclk_regs` (limit 8), fixed in the flow since a01b798; every other pin within its limits | pass |
-| Static IR drop | at most 3% per rail | 0.23% (2.8 mV) | pass |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, DRC, antennas and LVS pass | pass |
-| Power on the sustained workload | | 64.7 mW (signoff-4: 52.2) | not read |
-| Register clock skew (the flow's target) | at most 0.3 ns | clk 0.511 ns, pclk 0.295 ns (slow) | not read |
-| Netlist logic, ports and pin order against the base's final layout | kept | | fails: scan inputs of 8,263 registers differ (own chain order, taken back in f2a6daf) |
+| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | +0.005 ns (`u_fft.shift[2]` to `power_lower[31]`) | +0.045 ns (`u_fft.shift[1]` to `power_lower[31]`) |
+| Hold, every mode and corner | slack >= 0 | +0.051 ns at fast | +0.059 ns at fast |
+| Moments bit-exact to the reference model | every gate | 11 of 11 runs on RTL, synthesised and final netlists | 11 of 11 runs on RTL, synthesised and final netlists |
+| Throughput (bench_cycles_per_gate) | at most 532 cycles | 390 | 390 |
+| Latency (bench_max_latency_cycles) | at most 800 cycles | 635 | 635 |
+| Cells (sign-off's count, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,253 | the same netlist logic |
+| Die area | at most 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um, 3,077,900 um2 | 1824.00 x 1538.46 um, 2,806,150 um2 |
+| Utilization (the flow's own) | 50% and 55% at the start | 50.2% at the floorplan, 65.0% routed | 55.2% at the floorplan, 72.0% routed |
+| Clock-pin slew at typical | at most 150 ps | 55.8 ps | 45.9 ps |
+| Port register skew on clk at slow | at most 0.5 ns | 0.309 ns | 0.199 ns |
+| Slew, load and fanout | the kit's limits | no pin over; worst SRAM pin load 23.7 fF (limit 64) | no pin over; worst SRAM pin load 27.4 fF |
+| Static IR drop | at most 3% per rail | 0.21% | 0.24% |
+| Routing, antennas, DRC, LVS | clean | pass | pass |
+| Power on the sustained workload | | 64.9 mW | 65.6 mW |
+| Register clock skew (the flow's own target) | at most 0.3 ns | clk 0.677 ns, pclk 0.243 ns (slow): open | clk 0.705 ns, pclk 0.180 ns: open |
+| Netlist logic, ports and pin order against the base's final layout | kept | | pass |
 | Pins against the base | only the east edge moves | | pass (runs/compare_pins.txt) |
 
-Release run signoff-6 (clean clone of 4c2e27e, runs/signoff_sixth.rst) carried the changes
-below up to the pending rows; its base sign-off run, made as soon as the base was built, gives
-SIGNOFF FAIL with 28 checks passed, electrical, clocks and the die goal among them, and two
-failed: slack, -0.171 ns on one endpoint (the FFT shift register to `power_lower[30]`), and the
-record comparison with signoff-5's figures. The base column above stays signoff-5's, whose base
-met setup. signoff-6's narrow revision gives SIGNOFF FAIL with 26 checks passed and frozen,
-slack, clocks, electrical and record failed; clocks and electrical only on stale pending rows,
-frozen on the scan order that f2a6daf takes back.
+Closed in the releases up to signoff-8: setup at slow,
+hold, SRAM pin loads and slews, clock-pin slew, antennas after every route, the ECO's figure
+matching sign-off's (flow +0.005 and +0.045 ns against sign-off's +0.005 and +0.045 ns),
+the crossing entry of the pclk chain, the narrow revision's frozen logic and its setup. The
+runs behind each step are in runs/runs.rst.
 
-signoff-5 closed setup, the clock-pin slew and the die area goal of the base at their causes:
-the landing flops are held in their fence while the placer runs, each register that the tree
-builder left on a branching clock net gets a leaf buffer, setup repair on the global routes
-may buffer and its buffer chains are taken out, and the core is fixed. Since 30f1e0f the flow
-splits any clock net over the fanout limit (a01b798), scales its wire estimates to the corners
-as sign-off does (ce2d99c), stitches the narrow revision's scan chains by its own placement
-(ffddfba, taken back after signoff-6's narrow layout failed the frozen logic check on 8,263
-registers' scan inputs) and moves the narrow revision's spectrum pair west with the edge
-(fb12dbe), all in signoff-6, and keeps the ECO round that misses least (2641ef8), which no
-release run has had. signoff/pending lists every open item with its figure.
+signoff-7 (commit 3bbbdcd) had reached SIGNOFF PASS for the base in its record run; its machine
+stopped during its remaining sign-off runs, and signoff-8 rebuilt both revisions from scratch
+on a new machine. Its placement figures differ from signoff-7's for the same flow files and
+thread count (runs/signoff_eighth.rst): `THREADS` makes runs repeat on one machine, not across
+machines.
 
 RTL freeze is declared again at commit ea141bd. The release timing reports of signoff-2 and
 signoff-3 called for it (runs/signoff_second.rst, runs/signoff_third.rst), and
@@ -76,8 +74,8 @@ doc/design_review.rst records its review. From here on an RTL change needs a rea
 report, a review or a failing test.
 
 The block is flat, so there is no hierarchy to time flat. Coverage and the mutant bars pass in
-CI; the six surviving mutants are explained in runs/mutants.rst, and the FFT unit testbench
-exercises the hold branches that the top level never reaches.
+CI and in sign-off; the six surviving mutants are explained in runs/mutants.rst, and the FFT
+unit testbench exercises the hold branches that the top level never reaches.
 
 ## What you need
 
@@ -98,6 +96,7 @@ exercises the hold branches that the top level never reaches.
 | `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations and the pin comparison; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and `SIGNOFF_FLAGS=--release` applies the release bars, in runs of their own, since the command refuses both at once |
 | `make place REVISION=narrow` | any stage of the narrow revision, into `build/fonyod_mep_narrow/`; its scan chains are stitched in the base's order, which sign-off's frozen check holds |
 | `make views` | LEF, Liberty at three corners, netlists, SPEF, SDC and the pin list from the routed database, into `build/fonyod_mep/views/` (or the narrow folder) |
+| `make view-figures` | the port-timing rows of the integration notes, read from the Liberty views |
 | `make compare-pins` | compares the pins and outlines of the two routed layouts |
 | `make clock-report` | insertion delay, skew and slew of the final clock trees at slow, typical and fast |
 | `make area-account` | the cell area that each stage added, by class |
@@ -105,7 +104,8 @@ exercises the hold branches that the top level never reaches.
 | `python3 model/gen_cases.py` | writes the testbench's cases in `tests/cases/` from the reference model |
 
 Every stage reruns when the content of its inputs changes. `THREADS` (default 4) sets the thread
-count of every OpenROAD run, which makes runs repeat exactly.
+count of every OpenROAD run; at a fixed count, runs repeat on one machine, but signoff-8 placed
+differently from signoff-7 on another machine from the same flow files.
 
 ## Layout of the repository
 
