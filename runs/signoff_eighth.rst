@@ -167,3 +167,62 @@ and the pin comparison again (26 minutes)::
 
 Both record checks passed against the renewed rows. The two ``FAIL`` lines are the own skew
 measurement of the base and of the narrow revision; every other own script passed.
+
+Register clock arrivals by branch
+=================================
+
+The clk registers' clock arrivals of signoff-8's final base layout were read by branch at the
+slow corner on its extracted wires, by an analysis script outside the flow that walks each
+register's clock net up to the root: 8,095 registers from 2.026 to 2.703 ns, as the flow's own
+measurement gives. The clock gates' own clock pins are left out. "Far sink" counts the
+registers behind a leaf buffer that the flow adds for a far sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Mean arrival (ns)
+     - Range (ns)
+     - Drivers from the root
+   * - behind u_ingest's clock gate
+     - 359 (+3 far sink)
+     - 2.168
+     - 2.026 to 2.228
+     - 13 to 14
+   * - behind u_window_table's clock gate
+     - 510 (+2)
+     - 2.185
+     - 2.168 to 2.203
+     - 14
+   * - behind u_fft's clock gate
+     - 721 (+17)
+     - 2.215
+     - 2.075 to 2.293
+     - 13 to 14
+   * - behind u_moment's clock gate
+     - 1,573 (+17)
+     - 2.319
+     - 2.157 to 2.392
+     - 14 to 15
+   * - behind u_filter's clock gate
+     - 3,695 (+25)
+     - 2.358
+     - 2.187 to 2.456
+     - 14 to 15
+   * - behind u_power's clock gate
+     - 647 (+12)
+     - 2.366
+     - 2.203 to 2.442
+     - 15 to 16
+   * - no clock gate
+     - 482 (+32)
+     - 2.533
+     - 2.362 to 2.620 (far sinks 2.460 to 2.703)
+     - 19 to 20 (far sinks 20 to 21)
+
+The gated registers alone span 2.026 to 2.512 ns (0.49 ns); the ungated ones, five or six drivers
+deeper, set the latest arrival. Reaching 0.3 ns needs three changes to the tree: the ungated branch
+about 0.25 ns earlier, the gated branches' means (2.17 to 2.37 ns) brought together, and the
+spread inside each branch (up to 0.27 ns behind u_filter's gate) reduced. None was made in this
+release.
