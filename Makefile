@@ -228,6 +228,35 @@ clock-report: $(BUILD_DIR)/final.odb
 	done; \
 	exit $$status
 
+# Sum the power of the sign-off run by instance class. It reads the run's
+# instance list as it stands and builds none.
+POWER_LIST ?= $(SIGNOFF_OUT)/$(DESIGN)$(if $(filter narrow,$(REVISION)),_narrow,)/power/instances.tsv
+POWER_DAMAGED := $(BUILD_DIR)/selftest/power
+# Limits in mW for the clock tree buffers and the whole block
+POWER_TREE_LIMIT ?= 14
+POWER_TOTAL_LIMIT ?= 53
+power_classes = python3 flow/scripts/power_classes.py --limit-class tree_buffers=$(POWER_TREE_LIMIT) \
+  --limit-total $(POWER_TOTAL_LIMIT)
+
+.PHONY: power-classes power-classes-selftest
+
+power-classes:
+	@mkdir -p $(REPORTS)
+	$(power_classes) $(POWER_LIST) --out $(REPORTS)/power_classes.txt
+
+# Show the sums failing on a list with an instance of a foreign cell and on
+# one without its switching column
+power-classes-selftest:
+	@mkdir -p $(POWER_DAMAGED)
+	awk '{ print } END { print "foreign_1\tforeign_cell\t1e-9\t1e-9\t1e-12\t2.001e-9" }' \
+	  $(POWER_LIST) > $(POWER_DAMAGED)/unclassed.tsv
+	! $(power_classes) $(POWER_DAMAGED)/unclassed.tsv > $(POWER_DAMAGED)/unclassed.log
+	grep '^FAIL class: foreign_1 foreign_cell fits no class' $(POWER_DAMAGED)/unclassed.log
+	sed '1s/\tswitching_w\t/\tswitching\t/' $(POWER_LIST) > $(POWER_DAMAGED)/no_switching.tsv
+	! $(power_classes) $(POWER_DAMAGED)/no_switching.tsv > $(POWER_DAMAGED)/no_switching.log
+	grep '^FAIL column: .* has no column switching_w' $(POWER_DAMAGED)/no_switching.log
+	@echo "selftest: power-classes fails on an unclassed instance and on a missing column"
+
 own-checks: scan-shift reset-x measure-final gds-top-metal clock-report
 
 # Show each own check failing on a damaged input. The narrow revision has
@@ -397,6 +426,8 @@ signoff:
 	fi; \
 	$(MAKE) $(signoff_run_jobs) -k signoff-run-base signoff-run-narrow || status=1; \
 	$(MAKE) $(signoff_base) compare-pins || status=1; \
+	$(MAKE) $(signoff_base) power-classes || status=1; \
+	$(MAKE) $(signoff_narrow) power-classes || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a part failed, see above"; fi; \
 	exit $$status
 

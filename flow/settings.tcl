@@ -56,6 +56,10 @@ set pin_layer_top Metal2
 # Routing layers
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+# Clock nets run on the two upper layers, whose resistance is a quarter of
+# the lower layers', so that long tree wires add little delay and skew
+set min_clock_layer Metal4
+set max_clock_layer Metal5
 
 # Power grid
 set rail_width 0.44
@@ -79,24 +83,35 @@ set sram_pin_buffer sg13g2_buf_4
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock tree, within the kit's fanout limit of 8
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 200
 set clock_gate_cell sg13g2_slgcp_1
+# Buffer levels below each gate or ungated root, per clock
+set tree_levels_clk 4
+set tree_levels_pclk 3
+# Tree buffers by the largest load in fF that each drives within about
+# 110 ps of slew at the slow corner, and the input capacitances in fF
+set tree_cells {sg13g2_buf_4 55 sg13g2_buf_8 110 sg13g2_buf_16 220}
+set tree_input_caps {sg13g2_buf_2 2.62 sg13g2_buf_4 3.70 sg13g2_buf_8 8.57 sg13g2_buf_16 17.05 sg13g2_slgcp_1 4.98}
+set sink_pin_cap 2.94
+# Clock wire capacitance in fF/um, the platform's value at the slow scale
+set tree_wire_cap 0.162
+# Trunk and hub lines from the pin, one repeater every step um
+set tree_trunk_cell sg13g2_buf_16
+set tree_trunk_step 800
+# Pad buffer in front of an early domain, and its delay in ns at slow
+set tree_pad_cell sg13g2_buf_2
+set tree_pad_delay 0.105
+set tree_balance_tolerance 0.04
 # Sign-off slew limit at register clock pins, in ns, for the clock report
 set clock_slew_limit 0.15
 # SRAM clocks lead the earliest register clock by this much, in ns
 set sram_clock_lead 0.5
 # Longest wire on an SRAM clock branch, in um
 set sram_clock_reach 400
-# A register on a branching clock net farther than this from the net's
-# driver, in um, gets a leaf buffer of this cell beside it
-set clock_sink_reach 50
-set clock_leaf_buffer sg13g2_buf_8
+set cts_root_buffer sg13g2_buf_16
 
-# Timing repair
+# Timing repair. Every setup repair aims at this margin at the slow corner,
+# in ns, so that a rebuild on another machine keeps a positive slack.
+set setup_margin 0.1
 set hold_margin 0.1
 set eco_hold_margin 0.05
 # The ECO buffers drivers on up to this many failing paths whose output

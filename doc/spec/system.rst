@@ -126,35 +126,86 @@ does, and each reset's minimum length, are given in the section on registers and
 Clock trees
 -----------
 
-Each tree is driven from a strong buffer beside its south pin. Below the root, every unit's
-clock gate is placed at the centroid of its registers and takes its own subtree of
-``sg13g2_buf_16`` cells, with at most eight loads on any buffer because of the kit's fanout
-limit and a buffer every 200 um on the trunks. With a buffer every 100 um the trunk buffers alone
-made up most of 2.6 ns of insertion delay, and every nanosecond of insertion costs 0.1 ns of setup
-margin under the 5% derate.
+Each clock has a tree of its own, built by the flow's tree builder rather than by the tool's
+generic tree synthesis. The tree is organized by the clock's domains. A domain is the set of
+registers behind one clock gate, or the registers on the clock's own net. clk has seven domains
+(the six unit gates and its ungated registers), and pclk has two (the register file's gate and
+its ungated registers).
 
-The SRAM clock pins are not balanced against the registers. After the tree is built, each SRAM
-is taken off it and the delay buffers that balanced it are removed. It is then clocked from the
-nearest ungated net of the tree whose arrival, plus 0.15 ns for each buffer of its own branch,
-lands 0.5 to 0.65 ns before the earliest clk register. Its branch has one ``sg13g2_buf_16`` every
-400 um, so that the SRAM's wire never loads the tree net. An SRAM clocked with its registers has
-about 1 ns of input hold to repair and loses the same from its read path. The lead costs the
-SRAM inputs the same amount of setup margin, which they can spare because every input comes from
-a register. The capture registers take no hold repair from the lead, because the SRAM's
-clock-to-output at the fast corner exceeds it.
+Every domain gets a subtree of equal depth. Its registers are split top-down by location into
+groups that one level below can hold, so that every register of a clock sits exactly four (clk)
+or three (pclk) buffer levels below its domain's root buffer. Each buffer drives at most eight
+loads, the kit's fanout limit, and is placed at the centroid of its loads. Its cell is the
+smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose load budget (55, 110 and
+220 fF) covers its pins and a star of wires to them, which keeps the slew at about 110 ps at the
+slow corner. A domain whose top buffers exceed the budget of one ``sg13g2_buf_16`` gets split
+levels above them, so that the root's slew stays within the budget as well. The clock gate
+stands beside its domain's root buffer and drives only that buffer, because the
+``sg13g2_slgcp_1`` cell drives a single buffer input within the slew budget.
 
-The tree builder leaves some registers on branching nets of the tree, where the slew is a
-trunk's. Each such register more than 50 um from the driver of its net gets an ``sg13g2_buf_8``
-of its own beside it, which gives it a leaf's slew and about a leaf's insertion delay; in release
-run signoff-4 a register 467 um from its driver saw 183 ps at its clock pin.
+The domain entries (the gates' clock pins and the ungated roots) hang from one level of hub
+buffers placed side by side in the middle of the entries' spread, as many as keep each within
+its load budget. A line with a repeater at least every 800 um runs from a hub to each entry, and
+one line runs from a ``sg13g2_buf_16`` beside the south pin to the hubs. Gated and ungated
+registers are therefore at the same level below the hub, and the path that two domains share
+ends at the hub, which the timing analysis credits under the common path pessimism removal.
 
-A clock net that still drives more than eight loads after the tree is built is split into
-groups of at most eight by location, each behind an ``sg13g2_buf_16`` at its centroid; in
-release run signoff-5 the root of the pclk register tree drove 32.
+Tree nets are routed on Metal4 and Metal5, whose resistance is about a quarter of the lower
+layers', so that the long upper nets of a domain add little delay and little difference between
+branches.
 
-The sign-off limit of 150 ps holds the slew at every register clock pin. The flow reports
-insertion delay, skew and slew at the slow, typical and fast corners on the final layout
-(``make clock-report``), with every clock pin over 150 ps, tree cells included.
+After the trees are built, the domains are balanced in two steps. Each early domain is delayed
+by ``sg13g2_buf_2`` pad buffers in front of its entry (about 0.1 ns each at the slow corner) until
+the middle of its register arrival span lies within 40 ps of the latest domain's. Then every leaf
+buffer whose registers arrive more than 25 ps away from the clock's mean register arrival is
+resized one step toward it, in up to four rounds, within the load budgets.
+
+The SRAM clock pins are not balanced against the registers. Each SRAM is taken off its clock net
+before the tree is built. After the domains are balanced, it is clocked from the nearest trunk,
+hub or line net whose arrival, plus 0.15 ns for each buffer of its own branch, lands 0.5 to
+0.65 ns before the earliest clk register. Its branch has one ``sg13g2_buf_16`` at least every
+400 um, and more where the net is so early that the branch must delay the clock into that
+window. An SRAM clocked with its registers has about 1 ns of input hold to repair and loses the
+same from its read path. The lead costs the SRAM inputs the same amount of setup margin, which
+they can spare because every input comes from a register. The capture registers take no hold
+repair from the lead, because the SRAM's clock-to-output at the fast corner exceeds it.
+
+Clock budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Budget
+     - Reason
+   * - Register skew of each clock, slow and fast corners
+     - 0.3 ns
+     - 4% of the clk period, and the 300 ps that the port registers may stand from the mean
+       register arrival. The tree is built to about half of it, because routing and the
+       timing repair move the arrivals after the tree.
+   * - clk register insertion delay at the slow corner
+     - 2.2 ns
+     - a gate, a root, up to two split levels and four levels below the root, a hub, a line and
+       the pin buffer, about 0.15 to 0.2 ns each. With a tree of equal depth the 5% derate
+       costs each cross-domain path about 0.1 ns per nanosecond below the hub.
+   * - Slew at every tree pin, slow, typical and fast corners
+     - 150 ps
+     - the sign-off limit at the register clock pins, held at every tree pin. The cells are
+       chosen for about 110 ps at the slow corner.
+   * - Setup slack at the slow corner, as the flow repairs
+     - +0.1 ns
+     - the final slack of one flow and netlist differed by up to 0.09 ns between rebuilds on
+       two machines in release 1.0 (+0.005 and +0.095 ns in the base, +0.011 and +0.045 ns in
+       the narrow revision), so every setup repair aims at 0.1 ns above zero
+   * - Clock-tree power at the typical corner, sustained workload
+     - 14 mW
+     - tree buffers only, registers and gates apart. Gated domains toggle at the rate of their
+       unit, so that most of the tree runs at under half the clock rate.
+
+The flow reports insertion delay, skew and slew at the slow, typical and fast corners on the
+final layout (``make clock-report``), with every clock pin over 150 ps, tree cells included.
 
 Design for test
 ===============

@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 read_db $build/7_grt.odb
 
 # Route signals on Metal1 to Metal5
-set_routing_layers -signal Metal1-$max_signal_layer
+set_routing_layers -signal Metal1-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 detailed_route \
   -output_drc $reports/drt_drc.rpt \
   -verbose 1

@@ -15,7 +15,7 @@ read_db $input.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
 source $::env(FLOW_DIR)/scripts/wire_rc.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -70,9 +70,9 @@ if {$round > 1} {
     set stalled 1
   }
 }
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
+if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical == 0} {
   set status clean
-  puts "eco: round $round, no timing or electrical miss, the routed layout is kept"
+  puts "eco: round $round, setup within its margin and no hold or electrical miss, the routed layout is kept"
 } elseif {$stalled} {
   set status stalled
   puts "eco: round $round, no gain on round [expr {$round - 1}], the routed layout is kept"
@@ -149,7 +149,7 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
   # Then repair setup by sizing. The resizer's own buffering does nothing
   # here: with only extracted parasitics it has no wire estimate to buffer
   # on (RSZ-0075 on every driver, eco-5).
-  repair_timing -setup -repair_tns 100 -skip_buffering -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
 
   # Move only new and resized cells when legalizing. Cells in the landing
@@ -252,7 +252,7 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
   }
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
-  set_routing_layers -signal Metal1-$max_signal_layer
+  set_routing_layers -signal Metal1-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
   detailed_route -output_drc $reports/eco_${round}_drc.rpt -verbose 1
 
   # Repair the antennas that the rerouted nets break, as after detailed

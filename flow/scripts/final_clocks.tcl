@@ -68,3 +68,6 @@ foreach line $over {
 }
 close $report
 puts "clocks: $corner, [llength $over] of $count clock pins over [format %.3f $limit] ns, worst [format %.3f $worst] ns at $worst_pin"
+if {[llength $over]} {
+  error "clocks: $corner, [llength $over] clock pins over the tree's slew limit of [format %.3f $limit] ns"
+}

@@ -123,7 +123,7 @@ source $::env(FLOW_DIR)/scripts/check_supplies.tcl
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
 # Route, failing on any overflow
 pin_access
@@ -143,7 +143,7 @@ puts "grt: before repair, setup [sta::format_time [sta::worst_slack_cmd max] 3] 
 # (grt-1). Repair without the rebuffering move, by splitting loads and
 # cloning, reached only -0.481 ns on the trees of place-8 (grt-3).
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_last_gasp
 remove_buffer_chains rebuffer
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -39,6 +39,17 @@ proc remove_unloaded_buffers {} {
   puts "cts: $removed clock buffers left without loads removed"
 }
 
+# Count the input pins on a net
+proc net_load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # List the nets of a clock tree ahead of its gates, with the arrival and the
 # place of their drivers at the slow corner
 proc ungated_tree_nets {net} {
@@ -56,10 +67,16 @@ proc ungated_tree_nets {net} {
       if {$output eq "NULL"} {
         continue
       }
+      lappend queue $output
+
+      # Offer only the trunk, hub and line nets, whose strong buffers take
+      # a branch without moving the balanced domains below them
+      if {![regexp {^clock_tree_clk_(pin|trunk_|hub_)|^clock_tree_.*_line_} [$inst getName]]} {
+        continue
+      }
       set box [$inst getBBox]
       lappend nets [list $output [get_property [get_pins [$inst getName]/X] arrival_max_rise] \
         [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      lappend queue $output
     }
   }
   return $nets
@@ -98,23 +115,19 @@ proc attach_sram_clocks {srams lead} {
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
     # Estimate the SRAM's arrival from each net at 0.15 ns a branch stage,
-    # and take the nearest net that lands in the window, else the one that
-    # lands closest before it
+    # and take the nearest net from which the branch lands no later than
+    # the window
     set best ""
-    set best_score 1e18
+    set best_distance 1e18
     foreach candidate $candidates {
       lassign $candidate net arrival x y
+      if {[net_load_count $net] >= 8} {
+        continue
+      }
       set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
       set estimate [expr {$arrival + 0.15 * max(1, int(ceil($distance / $sram_clock_reach)))}]
-      if {$estimate > $target} {
-        continue
-      } elseif {$estimate >= $target - 0.15} {
-        set score $distance
-      } else {
-        set score [expr {1e6 + ($target - $estimate) * 1e6}]
-      }
-      if {$score < $best_score} {
-        set best_score $score
+      if {$estimate <= $target && $distance < $best_distance} {
+        set best_distance $distance
         set best $candidate
       }
     }
@@ -124,9 +137,10 @@ proc attach_sram_clocks {srams lead} {
     lassign $best net arrival x y
 
     # Run a branch of buffers from that net's driver to the pin, one every
-    # sram_clock_reach, so that no wire on it is longer
+    # sram_clock_reach so that no wire on it is longer, and more where the
+    # net is so early that the branch must delay the clock into the window
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set stages [expr {max(1, int(ceil($distance / $sram_clock_reach)))}]
+    set stages [expr {max(1, int(ceil($distance / $sram_clock_reach)), int(round(($target - 0.075 - $arrival) / 0.15)))}]
     set driver_net $net
     for {set stage 0} {$stage < $stages} {incr stage} {
       set fraction [expr {double($stage) / $stages}]
@@ -149,129 +163,4 @@ proc attach_sram_clocks {srams lead} {
     set name [lindex $sram 0]
     puts "cts: $name clock arrives at [format %.3f [get_property [get_pins $name/A_CLK] arrival_max_rise]] ns"
   }
-}
-
-# Give a leaf buffer of its own to each register that the tree builder left
-# on a branching net of the tree, farther than reach um from the net's
-# driver. Such a net carries trunk slew: in signoff-4, u_moment.imag_start[22]
-# hung 467 um from its driver and had the clock-pin slew of 183 ps at
-# typical that failed the clocks check (limit 150). The buffer sits beside
-# the register, so that the register gets a leaf's slew and about a leaf's
-# insertion delay, like the registers behind the net's other buffers.
-proc buffer_far_clock_sinks {reach cell} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set master [[ord::get_db] findMaster $cell]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set branching 0
-    set registers {}
-    foreach iterm [$net getITerms] {
-      set inst_master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {![$iterm isInputSignal] || [$inst_master isBlock]} {
-        continue
-      } elseif {[regexp {^sg13g2_(buf|inv)_} [$inst_master getName]]} {
-        set branching 1
-      } elseif {[regexp {^sg13g2_(s?df|dll)} [$inst_master getName]]} {
-        lappend registers $iterm
-      }
-    }
-    if {$driver eq "" || !$branching} {
-      continue
-    }
-    set source_box [[$driver getInst] getBBox]
-    foreach iterm $registers {
-      set box [[$iterm getInst] getBBox]
-      set distance [expr {double(abs([$box xMin] - [$source_box xMin]) + abs([$box yMin] - [$source_box yMin])) / $dbu}]
-      if {$distance <= $reach} {
-        continue
-      }
-      set buffer [odb::dbInst_create $block $master "clock_reach_buffer_$count"]
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-      set leaf [odb::dbNet_create $block "clock_reach_net_$count"]
-      $leaf setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $leaf
-      $iterm disconnect
-      $iterm connect $leaf
-      puts "cts: [[$iterm getInst] getName] on [$net getName], [format %.0f $distance] um from its driver, given leaf buffer $count"
-      incr count
-    }
-  }
-  puts "cts: $count registers on branching clock nets given a leaf buffer"
-}
-
-# Split every clock net that drives more than limit loads into groups of at
-# most limit loads by location, each behind a buffer of this cell at its
-# centroid. Every load of such a net gets the same extra stage, so the
-# balance below the net is kept. In signoff-5 the root of the pclk register
-# tree drove 32 loads against the kit's fanout limit of 8, although the tree
-# builder keeps its leaves within it.
-proc split_clock_fanout {limit cell} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-    }
-    if {[llength $loads] <= $limit} {
-      continue
-    }
-    set groups [clock_load_groups $loads $limit]
-    if {[llength $groups] > $limit} {
-      error "cts: [$net getName] has [llength $loads] loads, more than one stage of groups takes"
-    }
-    foreach group $groups {
-      set x 0
-      set y 0
-      foreach load $group {
-        incr x [lindex $load 1]
-        incr y [lindex $load 2]
-      }
-      set buffer [odb::dbInst_create $block $master "clock_split_buffer_$count"]
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block "clock_split_net_$count"]
-      $branch setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $branch
-      foreach load $group {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      incr count
-    }
-    puts "cts: [$net getName] with [llength $loads] loads split into [llength $groups] groups"
-  }
-  puts "cts: $count buffers split clock nets over the fanout limit of $limit"
-}
-
-# Halve a list of loads {iterm x y} across its longer side until each part
-# has at most limit loads
-proc clock_load_groups {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $index $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [clock_load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [clock_load_groups [lrange $sorted $half end] $limit]]
 }

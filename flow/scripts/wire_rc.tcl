@@ -46,6 +46,32 @@ proc scale_wire_rc {} {
       error "wire_rc: a line of the platform's setRC.tcl is not understood: $line"
     }
   }
+  # Estimate clock wires on the clock layers, horizontal and vertical
+  global min_clock_layer max_clock_layer
+  set clock_layers [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer res cap]} {
+      dict set clock_layers $layer [list $res $cap]
+    }
+  }
+  foreach layer [list $min_clock_layer $max_clock_layer] {
+    if {![dict exists $clock_layers $layer]} {
+      error "wire_rc: the platform's setRC.tcl gives no values for clock layer $layer"
+    }
+    set direction [[[ord::get_db_tech] findLayer $layer] getDirection]
+    dict set clock_directions $direction [dict get $clock_layers $layer]
+  }
+  if {![dict exists $clock_directions HORIZONTAL] || ![dict exists $clock_directions VERTICAL]} {
+    error "wire_rc: clock layers $min_clock_layer and $max_clock_layer do not run both ways"
+  }
+  lassign [dict get $clock_directions HORIZONTAL] h_res h_cap
+  lassign [dict get $clock_directions VERTICAL] v_res v_cap
+  foreach {corner scale} $targets {
+    set where [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set_wire_rc {*}$where -clock -h_resistance $h_res -h_capacitance [expr {$h_cap * $scale}] \
+      -v_resistance $v_res -v_capacitance [expr {$v_cap * $scale}]
+  }
+
   if {$layers < 5 || $wires != 2} {
     error "wire_rc: found $layers layer and $wires wire settings in the platform's setRC.tcl, expected 5 and 2"
   }

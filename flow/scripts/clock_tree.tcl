@@ -1,0 +1,459 @@
+# Clock tree builder
+
+# Return the centre of an instance in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Collect the macro boxes, widened by the halo, that tree cells must avoid
+proc tree_keepouts {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set halo [expr {round($macro_halo * [$block getDefUnits])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+# Move a point out of any keep-out box to the nearest box edge, and into the core
+proc tree_point {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set step [expr {[$block getDefUnits] * 2}]
+  foreach box $::tree_keepout_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  set x [expr {max([$core xMin] + $step, min([$core xMax] - $step, $x))}]
+  set y [expr {max([$core yMin] + $step, min([$core yMax] - $step, $y))}]
+  return [list $x $y]
+}
+
+# Create a placed tree buffer centred on a point, driving a new clock net
+proc tree_buffer {name cell x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  lassign [tree_point $x $y] x y
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+# Split a list of {item x y} into count groups of near-equal size by halving
+# across the longer side of their spread
+proc split_groups {points count} {
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set first_count [expr {$count / 2}]
+  set first_size [expr {round(double([llength $sorted]) * $first_count / $count)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first_size - 1}]] $first_count] \
+    [split_groups [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
+}
+
+# Estimate a driver's load in fF from its loads' input capacitance and a star
+# of wires to them
+proc tree_load {x y loads} {
+  global tree_wire_cap
+  set dbu [[ord::get_db_block] getDefUnits]
+  set load 0.0
+  foreach item $loads {
+    lassign $item cap load_x load_y
+    set load [expr {$load + $cap + $tree_wire_cap * double(abs($load_x - $x) + abs($load_y - $y)) / $dbu}]
+  }
+  return $load
+}
+
+# Pick the smallest tree buffer that drives a load within the slew budget
+proc tree_cell {load} {
+  global tree_cells
+  foreach {cell most} $tree_cells {
+    if {$load <= $most} {
+      return $cell
+    }
+  }
+  return [lindex $tree_cells end-1]
+}
+
+proc input_cap {cell} {
+  global tree_input_caps
+  return [dict get $tree_input_caps $cell]
+}
+
+# Drive a list of {pin cap x y} loads from as few buffers as keep every
+# buffer within eight loads and the largest cell's load budget, each at the
+# centroid of its group, and return the buffers as {inst cap x y}
+proc drive_loads {prefix loads} {
+  global tree_cells
+  set budget [lindex $tree_cells end]
+  set points [lmap load $loads {list $load [lindex $load 2] [lindex $load 3]}]
+  for {set count [expr {int(ceil([llength $loads] / 8.0))}]} {$count <= [llength $loads]} {incr count} {
+    set groups [split_groups $points $count]
+    set plans {}
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+      set load [tree_load $x $y [lmap point $group {lrange [lindex $point 0] 1 3}]]
+      if {$load > $budget && [llength $group] > 1} {
+        break
+      }
+      lappend plans [list $group $x $y $load]
+    }
+    if {[llength $plans] == [llength $groups]} {
+      break
+    }
+  }
+  set drivers {}
+  set index 0
+  foreach plan $plans {
+    lassign $plan group x y load
+    set cell [tree_cell $load]
+    set inst [tree_buffer ${prefix}_$index $cell $x $y]
+    set net [[$inst findITerm X] getNet]
+    foreach point $group {
+      set iterm [lindex $point 0 0]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    lappend drivers [list [$inst findITerm A] [input_cap $cell] {*}[inst_centre $inst]]
+    incr index
+  }
+  return $drivers
+}
+
+# Build a domain's subtree level by level over {iterm x y} sinks and return
+# the inputs of its top buffers as {pin cap x y}. The sinks are split
+# top-down into groups that the level below holds, so that every register of
+# the domain sits exactly levels buffers below the returned inputs.
+proc build_level {prefix sinks level capacities} {
+  global sink_pin_cap
+  if {$level == 1} {
+    incr ::tree_leaf_count
+    return [drive_loads $prefix [lmap sink $sinks {list [lindex $sink 0] $sink_pin_cap {*}[lrange $sink 1 2]}]]
+  }
+  set below [lindex $capacities [expr {$level - 2}]]
+  set groups [split_groups $sinks [expr {int(ceil(double([llength $sinks]) / $below))}]]
+  set loads {}
+  set index 0
+  foreach group $groups {
+    lappend loads {*}[build_level ${prefix}_$index $group [expr {$level - 1}] $capacities]
+    incr index
+  }
+  return [drive_loads ${prefix}_d $loads]
+}
+
+# Take the register sinks off a clock net as {iterm x y}
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^sg13g2_(s?df|dll)} [$master getName]]} {
+      continue
+    }
+    lappend sinks [list $iterm {*}[inst_centre [$iterm getInst]]]
+  }
+  return $sinks
+}
+
+# Run a line of repeaters from a driver's net to a load pin, one every step
+# um along the horizontal and then the vertical leg, and return the net that
+# drives the pin
+proc tree_line {prefix net from_x from_y to_x to_y step cell} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set stages [expr {int(floor(double($length) / ($step * $dbu)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * double($stage) / ($stages + 1)}]
+    set run_x [expr {abs($to_x - $from_x)}]
+    if {$along <= $run_x} {
+      set x [expr {round($from_x + ($to_x >= $from_x ? 1 : -1) * $along)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {round($from_y + ($to_y >= $from_y ? 1 : -1) * ($along - $run_x))}]
+    }
+    set inst [tree_buffer ${prefix}_$stage $cell $x $y]
+    [$inst findITerm A] connect $net
+    set net [[$inst findITerm X] getNet]
+  }
+  return $net
+}
+
+# Build the tree of one clock: a subtree of equal depth for each clock gate
+# and one for the registers on the clock's own net, a line from the pin to a
+# hub, and a line from the hub to each subtree's entry
+proc build_clock_tree {clock levels} {
+  global clock_gate_cell tree_trunk_cell tree_trunk_step tree_cells
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+
+  # Find the domains: each gate's registers, then the clock's own
+  set domains {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $clock_gate_cell} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set name [lindex [split [$inst getName] .] 0]
+      lappend domains [list $name $inst [register_sinks $gated]]
+    }
+  }
+  lappend domains [list ${clock}_ungated "" [register_sinks $port_net]]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && $master ne $clock_gate_cell && ![regexp {^sg13g2_(s?df|dll)} $master]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] on $clock is neither a register nor a clock gate"
+    }
+  }
+
+  # Give every level the same branching, from the largest domain
+  set largest [tcl::mathfunc::max {*}[lmap domain $domains {llength [lindex $domain 2]}]]
+  set leaves [expr {int(ceil($largest / 8.0))}]
+  set branching [expr {$levels > 1 ? int(ceil(pow($leaves, 1.0 / ($levels - 1)) - 1e-9)) : 1}]
+  set capacities {}
+  for {set level 1} {$level <= $levels} {incr level} {
+    lappend capacities [expr {8 * int(pow($branching, $level - 1))}]
+  }
+  puts "cts: $clock has [llength $domains] domains, up to $largest registers, $levels levels of up to $branching branches"
+
+  # Build each domain's subtree and place its gate beside the subtree's root
+  set entries {}
+  foreach domain $domains {
+    lassign $domain name gate sinks
+    if {![llength $sinks]} {
+      continue
+    }
+    set ::tree_leaf_count 0
+    set tops [build_level clock_tree_$name $sinks $levels $capacities]
+
+    # Give a root whose loads exceed the fanout limit or the largest cell's
+    # budget levels of its own, so that its slew stays within the budget.
+    # Only the largest domains need them, and the balancing below delays the
+    # others to match.
+    set budget [lindex $tree_cells end]
+    set split 0
+    while {[llength $tops] > 1} {
+      set tops_x [expr {[tcl::mathop::+ {*}[lmap top $tops {lindex $top 2}]] / [llength $tops]}]
+      set tops_y [expr {[tcl::mathop::+ {*}[lmap top $tops {lindex $top 3}]] / [llength $tops]}]
+      set load [tree_load $tops_x $tops_y [lmap top $tops {lrange $top 1 3}]]
+      puts "cts: $name has [llength $tops] top buffers, [format %.0f $load] fF"
+      if {[llength $tops] <= 8 && ($load <= $budget || [llength $tops] == 2)} {
+        break
+      }
+      set fewer [drive_loads clock_tree_${name}_split_$split $tops]
+      incr split
+      if {[llength $fewer] == [llength $tops] && [llength $tops] <= 8} {
+        error "cts: $name top buffers not reduced by a split level"
+      }
+      set tops $fewer
+    }
+    if {$split} {
+      puts "cts: $name root split over $split levels"
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap top $tops {lindex $top 2}]] / [llength $tops]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap top $tops {lindex $top 3}]] / [llength $tops]}]
+    set root [tree_buffer clock_tree_${name}_root [tree_cell [tree_load $x $y [lmap top $tops {lrange $top 1 3}]]] $x $y]
+    foreach top $tops {
+      [lindex $top 0] connect [[$root findITerm X] getNet]
+    }
+    lassign [inst_centre $root] x y
+    if {$gate ne ""} {
+      set master [$gate getMaster]
+      $gate setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight]}]
+      set gated [[$gate findITerm GCLK] getNet]
+      [$root findITerm A] connect $gated
+      lappend entries [list $name [$gate findITerm CLK] [input_cap $clock_gate_cell] {*}[inst_centre $gate]]
+    } else {
+      lappend entries [list $name [$root findITerm A] [input_cap [[$root getMaster] getName]] $x $y]
+    }
+    puts "cts: $name subtree of [llength $sinks] registers, $::tree_leaf_count leaves, root at ([format %.0f [expr {$x / 1000.0}]], [format %.0f [expr {$y / 1000.0}]]) um"
+  }
+
+  # Place the hub in the middle of the entries' spread. Its lines are split
+  # among as many hub buffers side by side as keep each within the load
+  # budget.
+  set xs [lmap entry $entries {lindex $entry 3}]
+  set ys [lmap entry $entries {lindex $entry 4}]
+  set hub_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set hub_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [tree_point $hub_x $hub_y] hub_x hub_y
+  set dbu [$block getDefUnits]
+  set line_load 0.0
+  foreach entry $entries {
+    set length [expr {double(abs([lindex $entry 3] - $hub_x) + abs([lindex $entry 4] - $hub_y)) / $dbu}]
+    set first [expr {$length / (floor($length / $tree_trunk_step) + 1)}]
+    set line_load [expr {$line_load + $first * $::tree_wire_cap + [input_cap $tree_trunk_cell]}]
+  }
+  set hub_count [expr {int(ceil($line_load / [lindex $tree_cells end]))}]
+  set groups [split_groups [lmap entry $entries {list $entry [lindex $entry 3] [lindex $entry 4]}] $hub_count]
+  set hubs {}
+  set index 0
+  foreach group $groups {
+    set hub [tree_buffer clock_tree_${clock}_hub_$index $tree_trunk_cell $hub_x $hub_y]
+    set hub_net [[$hub findITerm X] getNet]
+    foreach point $group {
+      lassign [lindex $point 0] name iterm cap x y
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect [tree_line clock_tree_${name}_line $hub_net $hub_x $hub_y $x $y $tree_trunk_step $tree_trunk_cell]
+    }
+    lappend hubs $hub
+    incr index
+  }
+
+  # Drive the pin from a buffer beside it and run a line to the hub
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {[[$block getCoreArea] yMin] + 5 * [$block getDefUnits]}]
+  set pin_buffer [tree_buffer clock_tree_${clock}_pin $tree_trunk_cell $pin_x $pin_y]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+  }
+  [$pin_buffer findITerm A] connect $port_net
+  set trunk [tree_line clock_tree_${clock}_trunk [[$pin_buffer findITerm X] getNet] $pin_x $pin_y $hub_x $hub_y $tree_trunk_step $tree_trunk_cell]
+  foreach hub $hubs {
+    [$hub findITerm A] connect $trunk
+  }
+  puts "cts: $clock pin buffer at ([format %.0f [expr {$pin_x / 1000.0}]], [format %.0f [expr {$pin_y / 1000.0}]]) um, [llength $hubs] hub buffers at ([format %.0f [expr {$hub_x / 1000.0}]], [format %.0f [expr {$hub_y / 1000.0}]]) um"
+  return [lmap entry $entries {lrange $entry 0 1}]
+}
+
+# Register clock pins of a domain, from its entry down
+proc domain_registers {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(s?df|dll)} $master]} {
+    return [list "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  set output [expr {$master eq $::clock_gate_cell ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+  set pins {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend pins {*}[domain_registers $load]
+    }
+  }
+  return $pins
+}
+
+# Read the earliest, mean and latest register arrival of a domain at the
+# slow corner
+proc domain_arrivals {iterm} {
+  set arrivals [lmap pin [domain_registers $iterm] {get_property [get_pins $pin] arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Delay the early domains of a clock with buffers in front of their entries,
+# until the middles of all domains' arrival spans lie within the tolerance
+proc balance_domains {clock entries tolerance} {
+  global tree_pad_cell
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set spans {}
+    foreach entry $entries {
+      lassign $entry name iterm
+      lassign [domain_arrivals $iterm] early mean late
+      lappend spans [list $name $iterm [expr {($early + $late) / 2}] $early $late]
+      puts "cts: $clock round $round, $name registers at [format %.3f $early] to [format %.3f $late] ns"
+    }
+    if {$round == 1} {
+      set target [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 2}]]
+    }
+    set padded 0
+    foreach span $spans {
+      lassign $span name iterm middle
+      set short [expr {$target - $middle}]
+      if {$short <= $tolerance} {
+        continue
+      }
+      set stages [expr {int(round($short / $::tree_pad_delay))}]
+      if {!$stages} {
+        continue
+      }
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set inst [$iterm getInst]
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set net [[$iterm getNet] getName]
+        set box [$inst getBBox]
+        set name_index [incr ::tree_pad_count]
+        insert_buffer -buffer_cell $tree_pad_cell -net [get_nets $net] -load_pins $pin \
+          -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+          -buffer_name clock_tree_pad_$name_index -net_name clock_tree_pad_net_$name_index
+        set net [$iterm getNet]
+        $net setSigType CLOCK
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            set iterm [[$driver getInst] findITerm A]
+          }
+        }
+      }
+      puts "cts: $name delayed by $stages pad buffers for [format %.3f $short] ns"
+      set entries [lmap entry $entries {expr {[lindex $entry 0] eq $name ? [list $name $iterm] : $entry}}]
+      incr padded
+    }
+    if {!$padded} {
+      return
+    }
+    detailed_placement
+  }
+}
+
+# Report the tree's cells by kind and the loads of its nets
+proc report_tree {file} {
+  set block [ord::get_db_block]
+  set report [open $file w]
+  set cells [dict create]
+  set most 0
+  foreach inst [$block getInsts] {
+    if {[string match clock_tree_* [$inst getName]] || [string match sram_clock_buffer_* [$inst getName]]} {
+      dict incr cells [[$inst getMaster] getName]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      set most [expr {max($most, $loads)}]
+    }
+  }
+  dict for {cell count} $cells {
+    puts $report "cells $cell $count"
+    puts "cts: tree cells $cell $count"
+  }
+  puts $report "most loads on a clock net $most"
+  puts "cts: most loads on a clock net $most"
+  close $report
+  if {$most > 8} {
+    error "cts: a clock net drives $most loads, over the fanout limit of 8"
+  }
+}
