@@ -49,8 +49,9 @@ scan_inputs = $(HASH)/floorplan.sha1 flow/scripts/scan.tcl
 pdn_inputs = $(HASH)/scan.sha1 flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl
 timing_scripts = flow/scripts/corners.tcl flow/scripts/constraints.tcl flow/scripts/wire_rc.tcl
 place_inputs = $(HASH)/pdn.sha1 flow/scripts/wire_rc.tcl flow/scripts/place.tcl flow/scripts/place_repair.tcl flow/scripts/sram_pins.tcl flow/scripts/stitch.tcl flow/scripts/check_supplies.tcl flow/scripts/constraints.tcl
-cts_inputs = $(HASH)/place.sha1 flow/scripts/cts.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_report.tcl $(timing_scripts)
-grt_inputs = $(HASH)/cts.sha1 flow/scripts/grt.tcl $(timing_scripts)
+cts_inputs = $(HASH)/place.sha1 flow/scripts/cts.tcl flow/scripts/clock_tree.tcl flow/scripts/sram_clock.tcl \
+  flow/scripts/clock_report.tcl flow/scripts/tree_power.tcl $(timing_scripts)
+grt_inputs = $(HASH)/cts.sha1 flow/scripts/grt.tcl flow/scripts/tree_power.tcl $(timing_scripts)
 route_inputs = $(HASH)/grt.sha1 flow/scripts/drt.tcl
 eco_inputs = $(HASH)/route.sha1 flow/scripts/eco.tcl flow/scripts/eco_best.py flow/scripts/extract.tcl flow/scripts/final_timing.tcl flow/scripts/check_supplies.tcl $(timing_scripts)
 gds_inputs = $(HASH)/eco.sha1 flow/scripts/gds.py
@@ -130,10 +131,12 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pdn.odb $(HASH)/place.sha1
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb $(HASH)/cts.sha1
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log | $(call show,cts)
 	$(call check_matches,$(LOGS)/6_cts.log)
+	TREE_POWER_STAGE=6_cts $(OPENROAD) flow/scripts/tree_power.tcl 2>&1 | tee $(LOGS)/6_tree_power.log | $(call show,tree_power)
 
 $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb $(HASH)/grt.sha1
 	$(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(LOGS)/7_grt.log | $(call show,grt)
 	$(call check_matches,$(LOGS)/7_grt.log)
+	TREE_POWER_STAGE=7_grt $(OPENROAD) flow/scripts/tree_power.tcl 2>&1 | tee $(LOGS)/7_tree_power.log | $(call show,tree_power)
 
 # Route and repair antennas
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb $(HASH)/route.sha1

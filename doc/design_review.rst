@@ -3,8 +3,9 @@ Design review
 =============
 
 Each finding below is a failing case found in the review of the plan, with the change made and the
-test or run that covers it. The cases S1 to S5 come from a second review of the plan, and C1 to C4
-from the review of the pipeline change after RTL freeze (see below). Test names are the
+test or run that covers it. The cases S1 to S5 come from a second review of the plan, C1 to C4
+from the review of the pipeline change after RTL freeze, and K1 to K8 from the review of the
+clock-tree plan of release 1.1 (both below). Test names are the
 testbench's runs (``+test=NAME``).
 
 .. list-table::
@@ -177,3 +178,90 @@ and no queue overflow. The bound is 6 + 264 + 32 + 381 + 61 = 744 cycles, and th
 measures 635 in the workload, 711 over all runs and 390 cycles per gate. The admission threshold
 of 263 stays one below the FFT's shortest time of 264, which is safe and costs one cycle a gate.
 Static timing of the new paths was not part of the review.
+
+Review of the clock-tree plan
+=============================
+
+Release 1.1 replaces the generic clock-tree synthesis with the flow's own tree builder (the
+specification's Clock trees and Clock budgets). A reviewer who had no part in the plan, given the
+requirements, the specification and the plan with the figures of a trial build, tried to break
+it on the skew and insertion budgets, the SRAM clock lead, hold at the fast corner, scan shift
+and the pclk tree. The trial build resized leaf buffers toward the mean register arrival and
+balanced the domains by the middles of their spans, and its SRAM branches were sized for an
+assumed 0.15 ns a stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Eight late leaves under one ``sg13g2_buf_8`` at 100 fF, each resized twice, take their
+       parent to 199 fF and 0.171 ns of slew at the slow corner, over the 150 ps limit, and end
+       33 ps later than before
+     - serious
+     - leaf resizing is dropped; the balance only adds pads in front of nodes, so no driver's
+       load rises above its budget
+     - clock report at slow, typical and fast, which fails on a tree pin over 150 ps
+   * - K2
+     - Balancing by the middles of the domain spans, with a 0.105 ns pad step against a 40 ps
+       window, leaves 0.24 to 0.26 ns of skew before routing, and early leaves cannot be slowed
+     - minor
+     - pads are counted down to whole steps from the clock's latest register and placed at the
+       domain entries, then three, two and one levels above the registers, with the leaves
+       passed twice; a pad that overshoots the latest register by 15 ps is taken back
+     - cts-19 to cts-21 (runs/clock_tree.rst); own clock skew check on the final layout
+   * - K3
+     - The SRAM branches assume 0.15 ns a ``sg13g2_buf_16`` stage against about 0.10 ns, so
+       they land 0.2 to 0.35 ns early and nothing checks the lead window
+     - minor
+     - each branch is timed after it is built and moved by a stage until it lands in the window,
+       with one cell for all its stages so that each stage adds delay; the leads are reported
+       after balancing
+     - cts stage log; clock report (SRAM arrivals)
+   * - K4
+     - At the lower edge of the lead window (0.5 ns) hold at ``A_DIN`` misses by 0.045 ns at the
+       slow corner, where the SRAM's hold is 0.90 ns against 0.35 ns at fast
+     - minor
+     - none in the plan; the flow repairs hold at the slow and fast corners with a margin, and
+       sign-off judges hold at both
+     - sign-off slack at every mode and corner
+   * - K5
+     - The read path budget took 0.1 ns of capture setup; the capture flop needs up to 0.39 ns at
+       the slew of a fully loaded ``A_DOUT``, which leaves 1.16 ns, not 1.45 ns
+     - minor
+     - the Read path budget section is corrected and says that the read path relies on the lead
+     - specification
+   * - K6
+     - The lines leave the hub stage at least twice, so that paths between domains on different
+       hub buffers share only the trunk, and pay about 0.02 ns of derate for the hub stage
+     - minor
+     - accepted; the 0.1 ns setup margin covers it
+     - sign-off setup slack
+   * - K7
+     - The 14 mW tree budget leaned on gated domains toggling at under half the clock rate, and
+       the SRAM branches spent about 0.9 mW on ``sg13g2_buf_16`` cells used only as delay
+     - minor
+     - the budget is taken from the gated clocks' measured toggle rates (filter 0.41, moment
+       0.55, FFT 0.61, the others under 0.17); the SRAM branches use ``sg13g2_buf_4`` or
+       ``sg13g2_buf_8``
+     - the flow's tree power estimate at the tree stage and global route; power classes of the
+       sign-off power list
+   * - K8
+     - ``sg13g2_slgcp_1`` driving a ``sg13g2_buf_16`` root has 0.131 ns of slew at 18 fF at the slow
+       corner, with about 25 um of wire left to the 150 ps limit
+     - minor
+     - the root stands beside its gate; the clock report holds the gate's output to 150 ps at
+       every corner
+     - clock report at slow, typical and fast
+
+The reviewer checked and found no fault in the balance between the slow and fast corners (the
+padded domains drift about 35 ps early at fast, and the fast skew stays near 0.15 ns), the
+insertion against its budget, hold between domains at the fast corner (the few direct scan links
+between the earliest and latest domains are repaired by the flow, which frees ``scan_en``), the
+SRAM capture registers, SRAM input setup, scan shift (every gate is transparent with ``SCE``
+high), the pclk tree and the crossings, and the fanout limit.

@@ -100,14 +100,23 @@ set tree_trunk_step 800
 # Pad buffer in front of an early domain, and its delay in ns at slow
 set tree_pad_cell sg13g2_buf_2
 set tree_pad_delay 0.105
-set tree_balance_tolerance 0.04
+# A pad that takes a node this far past the clock's latest register, in ns,
+# is taken back
+set tree_pad_overshoot 0.015
 # Sign-off slew limit at register clock pins, in ns, for the clock report
 set clock_slew_limit 0.15
+# Toggle rates of the gated clocks relative to their clock, from the
+# gate-level activity of the sustained workload in release run signoff-8,
+# for the flow's tree power estimate
+set gate_rates {u_fft 0.612 u_power 0.102 u_filter 0.413 u_moment 0.549 u_ingest 0.163 u_window_table 0.0064 u_regs 0.0102}
 # SRAM clocks lead the earliest register clock by this much, in ns
 set sram_clock_lead 0.5
-# Longest wire on an SRAM clock branch, in um
+# Longest wire on an SRAM clock branch, in um, and the delay of one branch
+# stage at the slow corner, in ns
 set sram_clock_reach 400
-set cts_root_buffer sg13g2_buf_16
+set sram_stage_delay 0.145
+# Register spread that the balancing leaves below the latest register, in ns
+set tree_balanced_spread 0.15
 
 # Timing repair. Every setup repair aims at this margin at the slow corner,
 # in ns, so that a rebuild on another machine keeps a positive slack.

@@ -83,9 +83,11 @@ Read path budget
 ----------------
 
 The SRAM's clock-to-output at the slow corner is 5.3 to 5.45 ns at its full load. With the 5%
-late derate (5.72 ns), the capture register's setup of about 0.1 ns and the 0.225 ns setup
-uncertainty, about 1.45 ns of the 7.5 ns period is left for the wire from ``A_DOUT`` to the
-capture register and the clock skew between the macro and that register. ``A_DOUT`` may drive
+late derate (5.72 ns), the capture register's setup of up to 0.39 ns at the slew of a fully
+loaded ``A_DOUT`` and the 0.225 ns setup uncertainty, about 1.16 ns of the 7.5 ns period is left
+for the wire from ``A_DOUT`` to the capture register and the clock skew between the macro and
+that register. The SRAM clock's lead of at least 0.5 ns (see Clock trees) adds to that, so the
+read path relies on the lead. ``A_DOUT`` may drive
 at most 64 fF, about 350 um of wire, so each capture register stays within 300 um of its pin.
 
 The placer keeps the channels between facing SRAMs free of logic, so that their wires can cross.

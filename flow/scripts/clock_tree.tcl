@@ -368,60 +368,153 @@ proc domain_arrivals {iterm} {
   return [list [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# Delay the early domains of a clock with buffers in front of their entries,
-# until the middles of all domains' arrival spans lie within the tolerance
-proc balance_domains {clock entries tolerance} {
+# Put count pad buffers in front of an input pin and return the input of
+# the first pad
+proc pad_input {iterm count} {
   global tree_pad_cell
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set inst [$iterm getInst]
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set box [$inst getBBox]
+    set index [incr ::tree_pad_count]
+    insert_buffer -buffer_cell $tree_pad_cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name clock_tree_pad_$index -net_name clock_tree_pad_net_$index
+    set net [$iterm getNet]
+    $net setSigType CLOCK
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set iterm [[$driver getInst] findITerm A]
+      }
+    }
+  }
+  return $iterm
+}
+
+# Remove the pad buffer that drives an input pin, and return the number of
+# pads left in front of it
+proc unpad_input {iterm} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= 6} {incr round} {
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set pad [$driver getInst]
+    }
+  }
+  if {![string match clock_tree_pad_* [$pad getName]]} {
+    error "cts: [[$iterm getInst] getName] has no pad to remove"
+  }
+  set upstream [[$pad findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $iterm connect $upstream
+  set left 0
+  foreach driver [$upstream getITerms] {
+    if {[$driver isOutputSignal] && [string match clock_tree_pad_* [[$driver getInst] getName]]} {
+      set left 1
+    }
+  }
+  return $left
+}
+
+# Delay every node whose latest register is earlier than the clock's latest
+# register by whole pad buffers, never past that latest register. The nodes
+# are the domain entries first, then the subtree buffers three, two and one
+# levels above the registers, so that the large steps are taken high in the
+# tree with few pads and the leaves take up what is left.
+proc balance_clock {clock entries} {
+  global tree_pad_delay
+  set heights [dict create]
+  foreach entry $entries {
+    tree_levels [lindex $entry 1] heights
+  }
+  set passes [list entries [lmap entry $entries {lindex $entry 1}]]
+  foreach height {3 2 1 1} {
+    set inputs {}
+    dict for {name level} $heights {
+      if {$level == $height} {
+        lappend inputs [[[ord::get_db_block] findInst $name] findITerm A]
+      }
+    }
+    lappend passes $height $inputs
+  }
+
+  # Legalize after every pass, so that the next pass sees where the pads
+  # stand. The second pass over the leaves takes up what the pads moved in
+  # the passes before: a pad's input lightens its parent's net, so that the
+  # siblings left without a pad arrive earlier than they did.
+  foreach {level inputs} $passes {
     estimate_parasitics -placement
-    set spans {}
-    foreach entry $entries {
-      lassign $entry name iterm
-      lassign [domain_arrivals $iterm] early mean late
-      lappend spans [list $name $iterm [expr {($early + $late) / 2}] $early $late]
-      puts "cts: $clock round $round, $name registers at [format %.3f $early] to [format %.3f $late] ns"
+    set latest [dict create]
+    set all_latest 0.0
+    foreach iterm $inputs {
+      set late [lindex [domain_arrivals $iterm] 2]
+      dict set latest $iterm $late
+      set all_latest [expr {max($all_latest, $late)}]
     }
-    if {$round == 1} {
-      set target [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 2}]]
+    set pads 0
+    set padded {}
+    dict for {iterm late} $latest {
+      set count [expr {int(floor(($all_latest - $late) / $tree_pad_delay))}]
+      if {$count > 0} {
+        pad_input $iterm $count
+        lappend padded $iterm
+        incr pads $count
+      }
     }
-    set padded 0
-    foreach span $spans {
-      lassign $span name iterm middle
-      set short [expr {$target - $middle}]
-      if {$short <= $tolerance} {
-        continue
-      }
-      set stages [expr {int(round($short / $::tree_pad_delay))}]
-      if {!$stages} {
-        continue
-      }
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        set inst [$iterm getInst]
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set net [[$iterm getNet] getName]
-        set box [$inst getBBox]
-        set name_index [incr ::tree_pad_count]
-        insert_buffer -buffer_cell $tree_pad_cell -net [get_nets $net] -load_pins $pin \
-          -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-          -buffer_name clock_tree_pad_$name_index -net_name clock_tree_pad_net_$name_index
-        set net [$iterm getNet]
-        $net setSigType CLOCK
-        foreach driver [$net getITerms] {
-          if {[$driver isOutputSignal]} {
-            set iterm [[$driver getInst] findITerm A]
-          }
+
+    # Take a pad back from each node that a pad took past the latest register
+    set removed 0
+    for {set round 0} {$round < 3} {incr round} {
+      estimate_parasitics -placement
+      set over {}
+      foreach iterm $padded {
+        if {[lindex [domain_arrivals $iterm] 2] > $all_latest + $::tree_pad_overshoot} {
+          lappend over $iterm
         }
       }
-      puts "cts: $name delayed by $stages pad buffers for [format %.3f $short] ns"
-      set entries [lmap entry $entries {expr {[lindex $entry 0] eq $name ? [list $name $iterm] : $entry}}]
-      incr padded
+      if {![llength $over]} {
+        break
+      }
+      foreach iterm $over {
+        if {![unpad_input $iterm]} {
+          set padded [lsearch -all -inline -not -exact $padded $iterm]
+        }
+        incr removed
+      }
     }
-    if {!$padded} {
-      return
-    }
+    puts "cts: $clock [llength $inputs] nodes at level $level, latest register at [format %.3f $all_latest] ns, [expr {$pads - $removed}] pad buffers"
     detailed_placement
   }
+  estimate_parasitics -placement
+  foreach entry $entries {
+    lassign [domain_arrivals [lindex $entry 1]] early mean late
+    puts "cts: $clock [lindex $entry 0] registers at [format %.3f $early] to [format %.3f $late] ns"
+  }
+}
+
+# Record the height of every subtree buffer above its registers: the leaves
+# are one, their drivers two, and so on
+proc tree_levels {iterm heights_name} {
+  upvar 1 $heights_name heights
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(s?df|dll)} $master]} {
+    return 0
+  }
+  set output [expr {$master eq $::clock_gate_cell ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+  set height 0
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set height [expr {max($height, [tree_levels $load heights])}]
+    }
+  }
+  incr height
+  if {$master ne $::clock_gate_cell} {
+    dict set heights [$inst getName] $height
+  }
+  return $height
 }
 
 # Report the tree's cells by kind and the loads of its nets

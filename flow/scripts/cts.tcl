@@ -46,15 +46,15 @@ set ::clock_tree_built 1
 sta::network_changed
 source $::env(FLOW_DIR)/scripts/constraints.tcl
 
-# Delay the early domains until the middles of their spans agree
-set ::tree_pad_count 0
-balance_domains clk $clk_entries $tree_balance_tolerance
-balance_domains pclk $pclk_entries $tree_balance_tolerance
-
 # Hang the SRAMs on the trunk ahead of their registers
-estimate_parasitics -placement
-attach_sram_clocks $sram_clocks $sram_clock_lead
+attach_sram_clocks $sram_clocks $sram_clock_lead $tree_balanced_spread
 detailed_placement
+
+# Delay the early domains and subtrees to the latest register
+set ::tree_pad_count 0
+balance_clock clk $clk_entries
+balance_clock pclk $pclk_entries
+report_sram_leads
 
 report_tree $reports/cts_tree.txt
 

@@ -82,31 +82,43 @@ proc ungated_tree_nets {net} {
   return $nets
 }
 
-# Hang each SRAM on the nearest ungated net of the built tree from which its
-# own branch of buffers lands lead to lead + 0.15 ns before the earliest
-# register clock. The lead keeps the read path's clock early without giving
-# the capture registers hold to repair, and the branch keeps the SRAM's wire
-# off the tree net.
-proc attach_sram_clocks {srams lead} {
-  global cts_root_buffer sram_clock_reach
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  estimate_parasitics -placement
+# Read the earliest and latest clk register arrival
+proc clk_register_span {} {
   set earliest 1e9
+  set latest -1e9
   foreach pin [get_pins -hierarchical */CLK] {
     if {[sta::is_clock $pin] && [string match sg13g2_sdf* [get_property [$pin instance] ref_name]] &&
         [get_full_name [get_property $pin clocks]] eq "clk"} {
-      set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+      set arrival [get_property $pin arrival_max_rise]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
     }
   }
+  return [list $earliest $latest]
+}
+
+# Hang each SRAM on the nearest trunk, hub or line net from which its own
+# branch of buffers lands lead to lead + 0.15 ns before the earliest register
+# clock. The lead keeps the read path's clock early without giving the
+# capture registers hold to repair, and the branch keeps the SRAM's wire off
+# the tree net. The SRAMs are hung before the registers are balanced to the
+# latest one, so that the balance sees their load, and the earliest register
+# is then taken as the latest less the spread that balancing leaves.
+proc attach_sram_clocks {srams lead spread} {
+  global sram_clock_reach sram_stage_delay tree_wire_cap
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  estimate_parasitics -placement
+  set earliest [expr {[lindex [clk_register_span] 1] - $spread}]
   set target [expr {$earliest - $lead}]
-  puts "cts: earliest register clock [format %.3f $earliest] ns, SRAM clocks aimed at [format %.3f [expr {$target - 0.15}]] to [format %.3f $target] ns"
+  puts "cts: earliest register clock expected at [format %.3f $earliest] ns, SRAM clocks aimed at [format %.3f [expr {$target - 0.15}]] to [format %.3f $target] ns"
 
   set candidates [ungated_tree_nets [[$block findBTerm clk] getNet]]
   if {![llength $candidates]} {
     error "cts: no buffered net on the clk tree to hang the SRAMs on"
   }
   set index 0
+  set branches {}
   foreach sram $srams {
     lassign $sram name original
     set iterm [[$block findInst $name] findITerm A_CLK]
@@ -114,7 +126,7 @@ proc attach_sram_clocks {srams lead} {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    # Estimate the SRAM's arrival from each net at 0.15 ns a branch stage,
+    # Estimate the SRAM's arrival from each net at one stage delay a branch stage,
     # and take the nearest net from which the branch lands no later than
     # the window
     set best ""
@@ -125,7 +137,7 @@ proc attach_sram_clocks {srams lead} {
         continue
       }
       set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      set estimate [expr {$arrival + 0.15 * max(1, int(ceil($distance / $sram_clock_reach)))}]
+      set estimate [expr {$arrival + $sram_stage_delay * max(1, int(ceil($distance / $sram_clock_reach)))}]
       if {$estimate <= $target && $distance < $best_distance} {
         set best_distance $distance
         set best $candidate
@@ -140,27 +152,85 @@ proc attach_sram_clocks {srams lead} {
     # sram_clock_reach so that no wire on it is longer, and more where the
     # net is so early that the branch must delay the clock into the window
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set stages [expr {max(1, int(ceil($distance / $sram_clock_reach)), int(round(($target - 0.075 - $arrival) / 0.15)))}]
-    set driver_net $net
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set fraction [expr {double($stage) / $stages}]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] "sram_clock_buffer_${index}_$stage"]
-      $buffer setLocation [expr {round($x + ($pin_x - $x) * $fraction)}] [expr {round($y + ($pin_y - $y) * $fraction)}]
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block "sram_clock_${index}_$stage"]
-      $branch setSigType CLOCK
-      [$buffer findITerm A] connect $driver_net
-      [$buffer findITerm X] connect $branch
-      set driver_net $branch
-    }
-    $iterm connect $driver_net
+    set shortest [expr {max(1, int(ceil($distance / $sram_clock_reach)))}]
+    set stages [expr {max($shortest, int(round(($target - 0.075 - $arrival) / $sram_stage_delay)))}]
+    set cell [tree_cell [expr {$distance / $shortest * $tree_wire_cap + 10.0}]]
+    set branch [list $index $name $net $x $y $pin_x $pin_y $cell $shortest]
+    build_sram_branch $branch $stages
+    lappend branches [list $branch $stages]
     incr index
-    puts "cts: $name clocked from [$net getName] at [format %.3f $arrival] ns through $stages buffers over [format %.0f $distance] um"
+    puts "cts: $name clocked from [$net getName] at [format %.3f $arrival] ns over [format %.0f $distance] um"
   }
 
+  # Time the branches and move each that lands outside the window by a stage
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set next {}
+    foreach item $branches {
+      lassign $item branch stages
+      set name [lindex $branch 1]
+      set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+      set change 0
+      if {$arrival > $target && $stages > [lindex $branch 8]} {
+        set change -1
+      } elseif {$arrival < $target - 0.15} {
+        set change 1
+      }
+      if {$change} {
+        remove_sram_branch $branch $stages
+        incr stages $change
+        build_sram_branch $branch $stages
+        incr moved
+      }
+      puts "cts: round $round, $name clock at [format %.3f $arrival] ns through $stages stages"
+      lappend next [list $branch $stages]
+    }
+    set branches $next
+    if {!$moved} {
+      break
+    }
+  }
+}
+
+# Build an SRAM's clock branch of a number of stages of one cell, sized for
+# the longest stage of its shortest branch, so that each stage more delays
+# the clock more
+proc build_sram_branch {branch stages} {
+  lassign $branch index name net x y pin_x pin_y cell
+  set block [ord::get_db_block]
+  set driver_net $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "sram_clock_buffer_${index}_$stage"]
+    $buffer setLocation [expr {round($x + ($pin_x - $x) * $fraction)}] [expr {round($y + ($pin_y - $y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set wire [odb::dbNet_create $block "sram_clock_${index}_$stage"]
+    $wire setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $wire
+    set driver_net $wire
+  }
+  [[$block findInst $name] findITerm A_CLK] connect $driver_net
+}
+
+# Take an SRAM's clock branch apart again
+proc remove_sram_branch {branch stages} {
+  lassign $branch index name
+  set block [ord::get_db_block]
+  [[$block findInst $name] findITerm A_CLK] disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    odb::dbInst_destroy [$block findInst "sram_clock_buffer_${index}_$stage"]
+    odb::dbNet_destroy [$block findNet "sram_clock_${index}_$stage"]
+  }
+}
+
+# Report each SRAM clock's lead on the earliest clk register
+proc report_sram_leads {} {
   estimate_parasitics -placement
-  foreach sram $srams {
-    set name [lindex $sram 0]
-    puts "cts: $name clock arrives at [format %.3f [get_property [get_pins $name/A_CLK] arrival_max_rise]] ns"
+  set earliest [lindex [clk_register_span] 0]
+  foreach pin [get_pins -hierarchical */A_CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    puts "cts: [get_full_name $pin] at [format %.3f $arrival] ns, [format %.3f [expr {$earliest - $arrival}]] ns ahead of the earliest register at [format %.3f $earliest] ns"
   }
 }
