@@ -97,6 +97,10 @@ set tree_wire_cap 0.162
 # Trunk and hub lines from the pin, one repeater every step um
 set tree_trunk_cell sg13g2_buf_16
 set tree_trunk_step 800
+# Load budget in fF of the trunk's last stage, which drives the hub buffers
+# at the end of a long wire: in cts-21 the pin buffer drove 700 um and four
+# hubs, 170 fF, and the hubs' inputs saw 0.136 ns of slew at the slow corner
+set tree_trunk_budget 130
 # Pad buffer in front of an early domain, and its delay in ns at slow
 set tree_pad_cell sg13g2_buf_2
 set tree_pad_delay 0.105

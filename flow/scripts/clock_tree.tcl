@@ -182,10 +182,17 @@ proc register_sinks {net} {
 # Run a line of repeaters from a driver's net to a load pin, one every step
 # um along the horizontal and then the vertical leg, and return the net that
 # drives the pin
-proc tree_line {prefix net from_x from_y to_x to_y step cell} {
+proc tree_line {prefix net from_x from_y to_x to_y step cell {end_load 0.0}} {
+  global tree_wire_cap tree_trunk_budget
   set dbu [[ord::get_db_block] getDefUnits]
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set stages [expr {int(floor(double($length) / ($step * $dbu)))}]
+
+  # Add repeaters until the last stage drives its wire and the end load
+  # within the trunk budget
+  while {$end_load > 0.0 && double($length) / $dbu / ($stages + 1) * $tree_wire_cap + $end_load > $tree_trunk_budget} {
+    incr stages
+  }
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {$length * double($stage) / ($stages + 1)}]
     set run_x [expr {abs($to_x - $from_x)}]
@@ -335,7 +342,8 @@ proc build_clock_tree {clock levels} {
     $iterm disconnect
   }
   [$pin_buffer findITerm A] connect $port_net
-  set trunk [tree_line clock_tree_${clock}_trunk [[$pin_buffer findITerm X] getNet] $pin_x $pin_y $hub_x $hub_y $tree_trunk_step $tree_trunk_cell]
+  set trunk [tree_line clock_tree_${clock}_trunk [[$pin_buffer findITerm X] getNet] $pin_x $pin_y $hub_x $hub_y \
+    $tree_trunk_step $tree_trunk_cell [expr {[llength $hubs] * [input_cap $tree_trunk_cell]}]]
   foreach hub $hubs {
     [$hub findITerm A] connect $trunk
   }
