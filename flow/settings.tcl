@@ -84,6 +84,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock tree, within the kit's fanout limit of 8
 set clock_gate_cell sg13g2_slgcp_1
+# Each clock gate drives its subtree's root through this buffer alone
+set tree_gate_buffer sg13g2_buf_4
 # Buffer levels below each gate or ungated root, per clock
 set tree_levels_clk 4
 set tree_levels_pclk 3

@@ -492,6 +492,76 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - 74,253
      - 1,479,580 cells (sign-off)
+   * - cts-15
+     - signoff-8's base placement, first domain tree, pads by span middles, SRAMs on any ungated net, 3 or 4 threads
+     - clock tree and its repair
+     - -0.087
+     - -0.16
+     - +0.100 (fast)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - cts-16
+     - signoff-8's base placement, cts-15 with leaf resizing, SRAMs on trunk, hub and line nets, 3 or 4 threads
+     - clock tree and its repair
+     - -0.062
+     - -0.14
+     - +0.100 (fast)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - cts-17
+     - signoff-8's base placement, whole pads from the latest register by level, SRAM branches of buf_4, 3 or 4 threads
+     - clock tree and its repair
+     - -0.115
+     - -0.43
+     - +0.074 (fast)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - cts-18
+     - signoff-8's base placement, cts-17 with the SRAMs hung before the balance, 3 or 4 threads
+     - clock tree and its repair
+     - -0.115
+     - -0.43
+     - +0.074 (fast)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - cts-19
+     - signoff-8's base placement, overshooting pads taken back, SRAM branches timed into their window, 3 or 4 threads
+     - clock tree and its repair
+     - -0.105
+     - -0.30
+     - +0.100 (fast)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - cts-20
+     - signoff-8's base placement, cts-19 with a second pass over the leaves, 3 or 4 threads
+     - clock tree and its repair
+     - -0.069
+     - -0.23
+     - +0.097 (fast)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - cts-21
+     - signoff-8's base placement, cts-20 legalized after every pass, one cell a SRAM branch, 3 or 4 threads
+     - clock tree and its repair
+     - -0.116
+     - -0.24
+     - +0.100 (fast)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -522,3 +592,4 @@ Records
 - signoff-5: `signoff_fifth.rst`; place-9, narrow-1 and narrow-2 are described there and in the rows above
 - grt-7 to grt-12, narrow-4, place-10, eco-5, eco-6, signoff-7: `signoff_seventh.rst`
 - signoff-8, cts-14: `signoff_eighth.rst`
+- cts-15 to cts-21: `clock_tree_second.rst`

@@ -214,7 +214,7 @@ proc tree_line {prefix net from_x from_y to_x to_y step cell {end_load 0.0}} {
 # and one for the registers on the clock's own net, a line from the pin to a
 # hub, and a line from the hub to each subtree's entry
 proc build_clock_tree {clock levels} {
-  global clock_gate_cell tree_trunk_cell tree_trunk_step tree_cells
+  global clock_gate_cell tree_trunk_cell tree_trunk_step tree_cells tree_gate_buffer
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $clock] getNet]
 
@@ -292,7 +292,13 @@ proc build_clock_tree {clock levels} {
       set master [$gate getMaster]
       $gate setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight]}]
       set gated [[$gate findITerm GCLK] getNet]
-      [$root findITerm A] connect $gated
+
+      # Drive the root through a small buffer beside the gate. The gate
+      # cell reached 0.143 ns of slew at the slow corner on a root of
+      # sg13g2_buf_16 alone in the first release build of this tree.
+      set gate_buffer [tree_buffer clock_tree_${name}_gate $tree_gate_buffer $x $y]
+      [$gate_buffer findITerm A] connect $gated
+      [$root findITerm A] connect [[$gate_buffer findITerm X] getNet]
       lappend entries [list $name [$gate findITerm CLK] [input_cap $clock_gate_cell] {*}[inst_centre $gate]]
     } else {
       lappend entries [list $name [$root findITerm A] [input_cap [[$root getMaster] getName]] $x $y]
