@@ -142,13 +142,15 @@ smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose load 
 220 fF) covers its pins and a star of wires to them, which keeps the slew at about 110 ps at the
 slow corner. A domain whose top buffers exceed the budget of one ``sg13g2_buf_16`` gets split
 levels above them, so that the root's slew stays within the budget as well. The clock gate
-stands beside its domain's root buffer and drives only that buffer, because the
-``sg13g2_slgcp_1`` cell drives a single buffer input within the slew budget.
+stands beside its domain's root buffer and drives it through an ``sg13g2_buf_4``, because the
+``sg13g2_slgcp_1`` cell reaches 0.13 to 0.15 ns of slew at the slow corner on the 17 fF input of
+an ``sg13g2_buf_16`` alone.
 
 The domain entries (the gates' clock pins and the ungated roots) hang from one level of hub
 buffers placed side by side in the middle of the entries' spread, as many as keep each within
 its load budget. A line with a repeater at least every 800 um runs from a hub to each entry, and
-one line runs from a ``sg13g2_buf_16`` beside the south pin to the hubs. Gated and ungated
+one line runs from an ``sg13g2_buf_16`` beside the south pin to the hubs, with a repeater wherever
+its last stage would drive more than 130 fF. Gated and ungated
 registers are therefore at the same level below the hub, and the path that two domains share
 ends at the hub, which the timing analysis credits under the common path pessimism removal.
 
@@ -156,18 +158,25 @@ Tree nets are routed on Metal4 and Metal5, whose resistance is about a quarter o
 layers', so that the long upper nets of a domain add little delay and little difference between
 branches.
 
-After the trees are built, the domains are balanced in two steps. Each early domain is delayed
-by ``sg13g2_buf_2`` pad buffers in front of its entry (about 0.1 ns each at the slow corner) until
-the middle of its register arrival span lies within 40 ps of the latest domain's. Then every leaf
-buffer whose registers arrive more than 25 ps away from the clock's mean register arrival is
-resized one step toward it, in up to four rounds, within the load budgets.
+After the trees are built, they are balanced by delay alone. Every node whose latest register
+arrives early is delayed by whole ``sg13g2_buf_2`` pad buffers (about 0.105 ns each at the slow
+corner) in front of its input, counted down so that it never passes the clock's latest register.
+The nodes are taken in passes: the domain entries, then the subtree buffers three, two and one
+levels above the registers, and the leaves a second time. The large steps are thus taken high in
+the tree with few pads, and the leaves take up the rest, including what a pad's lighter input
+does to its siblings. A pad that takes its node more than 15 ps past the latest register is
+taken back, and the tree is legalized after every pass. The spread that remains is about one
+pad step plus the spread inside a leaf.
 
 The SRAM clock pins are not balanced against the registers. Each SRAM is taken off its clock net
-before the tree is built. After the domains are balanced, it is clocked from the nearest trunk,
-hub or line net whose arrival, plus 0.15 ns for each buffer of its own branch, lands 0.5 to
-0.65 ns before the earliest clk register. Its branch has one ``sg13g2_buf_16`` at least every
-400 um, and more where the net is so early that the branch must delay the clock into that
-window. An SRAM clocked with its registers has about 1 ns of input hold to repair and loses the
+before the tree is built, and is hung back on it before the balance, so that the balance sees its
+load. It is clocked from the nearest trunk, hub or line net from which a branch of its own lands
+0.5 to 0.65 ns before the earliest clk register that the balance will leave (the latest register
+less 0.15 ns). The branch has a buffer at least every 400 um, all of one cell
+(``sg13g2_buf_4`` or ``sg13g2_buf_8`` by the longest stage), and more stages where the net is
+so early that the branch must delay the clock into that window. Each branch is timed after it is
+built and moved by a stage until it lands in the window, and the leads are reported after the
+balance. An SRAM clocked with its registers has about 1 ns of input hold to repair and loses the
 same from its read path. The lead costs the SRAM inputs the same amount of setup margin, which
 they can spare because every input comes from a register. The capture registers take no hold
 repair from the lead, because the SRAM's clock-to-output at the fast corner exceeds it.
@@ -188,10 +197,13 @@ Clock budgets
        register arrival. The tree is built to about half of it, because routing and the
        timing repair move the arrivals after the tree.
    * - clk register insertion delay at the slow corner
-     - 2.2 ns
-     - a gate, a root, up to two split levels and four levels below the root, a hub, a line and
-       the pin buffer, about 0.15 to 0.2 ns each. With a tree of equal depth the 5% derate
-       costs each cross-domain path about 0.1 ns per nanosecond below the hub.
+     - 2.3 ns
+     - the pin buffer, a trunk repeater, a hub, a line, a gate, its buffer, a root, up to two
+       split levels and four levels below the root, about 0.12 to 0.2 ns each, with the pads
+       that bring the other domains to the latest. The kit's fanout limit of 8 sets the four
+       levels under the largest gate (3,720 registers), and the gate cell sets the buffer and the
+       root, so a tree of this shape cannot reach 1.5 ns. With a tree of equal depth the 5%
+       derate costs each cross-domain path about 0.1 ns per nanosecond below the hub.
    * - Slew at every tree pin, slow, typical and fast corners
      - 150 ps
      - the sign-off limit at the register clock pins, held at every tree pin. The cells are

@@ -53,8 +53,9 @@ proc synth_class {master} {
 }
 
 # Class of a cell that a stage adds, from its name and master. The names are
-# the ones each tool gives its cells (resizer prefixes, the clock tree's
-# clkbuf, delaybuf and clkload, the flow's own sram_diode and clock_pin_buffer).
+# the ones each tool gives its cells (resizer prefixes, the generic clock
+# tree's clkbuf, delaybuf and clkload of release 1.0, the flow's own tree
+# builder's clock_tree and sram_clock_buffer, sram_diode and clock_pin_buffer).
 proc added_class {stage name master} {
   set cell [$master getName]
   set buffer [regexp {^sg13g2_(buf|inv)_\d+$} $cell]
@@ -100,6 +101,12 @@ proc added_class {stage name master} {
   }
   if {[regexp {^clock_pin_buffer_} $name]} {
     return [expr {$buffer ? "clock pin buffers, $stage" : ""}]
+  }
+  if {[regexp {^clock_tree_pad_} $name]} {
+    return [expr {$buffer ? "clock pad buffers, $stage" : ""}]
+  }
+  if {[regexp {^(clock_tree_|sram_clock_buffer_)} $name]} {
+    return [expr {$buffer ? "clock tree buffers, $stage" : ""}]
   }
   return ""
 }

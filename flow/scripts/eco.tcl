@@ -53,6 +53,22 @@ with_output_to_variable checks "report_check_types -max_slew -max_capacitance -m
 set electrical [regexp -all {\(VIOLATED\)} $checks]
 puts "eco: round $round, before, $electrical slew, capacitance and fanout violations"
 
+# Measure the clock trees on the extracted wires. The balance at the tree
+# stage rests on placement estimates, and on cts-21's routed layout the clk
+# registers spread 0.387 ns where the estimate gave 0.177 ns.
+source $::env(FLOW_DIR)/scripts/clock_tree.tcl
+set skews {}
+foreach clock {clk pclk} {
+  lappend skews [clock_register_skew $clock]
+}
+set skew [tcl::mathfunc::max {*}$skews]
+set slow_clock_drivers [slow_clock_drivers $eco_clock_slew]
+set clock_work [expr {$skew > $eco_clock_skew || [llength $slow_clock_drivers]}]
+puts "eco: round $round, before, register skew clk [format %.3f [lindex $skews 0]] ns, pclk [format %.3f [lindex $skews 1]] ns, [llength $slow_clock_drivers] tree drivers over [format %.3f $eco_clock_slew] ns of clock slew"
+set clock_figures [open $reports/eco_${round}_clock.txt w]
+puts $clock_figures $skew
+close $clock_figures
+
 # Stop when a round gained nothing on the last round's extracted figures
 set figures [open $reports/eco_${round}_figures.txt w]
 puts $figures "$setup_worst $hold_worst $electrical"
@@ -66,11 +82,15 @@ if {$round > 1} {
   # by 5 ps or removes an electrical violation. Up to eco-5 the margin was
   # written as 0.005, read as 5 ms, so that only fewer electrical
   # violations counted as a gain.
-  if {$setup_worst < $last_setup + 5e-12 && $hold_worst < $last_hold + 5e-12 && $electrical >= $last_electrical} {
+  set last [open $reports/eco_[expr {$round - 1}]_clock.txt]
+  set last_skew [string trim [read $last]]
+  close $last
+  if {$setup_worst < $last_setup + 5e-12 && $hold_worst < $last_hold + 5e-12 && $electrical >= $last_electrical &&
+      $skew > $last_skew - 0.005} {
     set stalled 1
   }
 }
-if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical == 0} {
+if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical == 0 && !$clock_work} {
   set status clean
   puts "eco: round $round, setup within its margin and no hold or electrical miss, the routed layout is kept"
 } elseif {$stalled} {
@@ -99,6 +119,23 @@ if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical ==
       continue
     }
     dict set pins_before [$net getName] [net_pins $net]
+  }
+
+  # Balance the clocks again on the extracted wires, with whole pads from
+  # the latest register, and size up each tree buffer that drives a clock
+  # pin over the slew limit
+  if {$clock_work} {
+    foreach clock {clk pclk} {
+      balance_clock $clock [clock_entries $clock] 1
+    }
+    foreach driver $slow_clock_drivers {
+      set cell [get_property [get_cells $driver] ref_name]
+      set larger [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16} $cell]
+      if {$larger ne $cell} {
+        replace_cell $driver $larger
+        puts "eco: $driver sized from $cell to $larger for its clock slew"
+      }
+    }
   }
 
   # Repair slew, capacitance and fanout on the extracted wires. Without a
