@@ -53,7 +53,7 @@ cts_inputs = $(HASH)/place.sha1 flow/scripts/cts.tcl flow/scripts/clock_tree.tcl
   flow/scripts/clock_report.tcl flow/scripts/tree_power.tcl $(timing_scripts)
 grt_inputs = $(HASH)/cts.sha1 flow/scripts/grt.tcl flow/scripts/tree_power.tcl $(timing_scripts)
 route_inputs = $(HASH)/grt.sha1 flow/scripts/drt.tcl
-eco_inputs = $(HASH)/route.sha1 flow/scripts/eco.tcl flow/scripts/clock_tree.tcl flow/scripts/eco_best.py flow/scripts/extract.tcl flow/scripts/final_timing.tcl flow/scripts/check_supplies.tcl $(timing_scripts)
+eco_inputs = $(HASH)/route.sha1 flow/scripts/eco.tcl flow/scripts/eco_best.py flow/scripts/extract.tcl flow/scripts/final_timing.tcl flow/scripts/check_supplies.tcl $(timing_scripts)
 gds_inputs = $(HASH)/eco.sha1 flow/scripts/gds.py
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
