@@ -129,11 +129,6 @@ set tree_balanced_spread 0.15
 set setup_margin 0.1
 set hold_margin 0.1
 set eco_hold_margin 0.05
-# The ECO balances the clocks again where the extracted register skew of a
-# clock exceeds this, or a clock pin's slew at the slow corner exceeds the
-# second figure, in ns
-set eco_clock_skew 0.2
-set eco_clock_slew 0.14
 # The ECO buffers drivers on up to this many failing paths whose output
 # slew stays above this limit after sizing, in ns, with this cell
 set eco_buffer_paths 100

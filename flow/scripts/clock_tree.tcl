@@ -364,11 +364,6 @@ proc domain_registers {iterm} {
   if {[regexp {^sg13g2_(s?df|dll)} $master]} {
     return [list "[$inst getName]/[[$iterm getMTerm] getName]"]
   }
-
-  # Pass antenna diodes on a routed tree
-  if {$master ne $::clock_gate_cell && ![string match sg13g2_buf_* $master]} {
-    return {}
-  }
   set output [expr {$master eq $::clock_gate_cell ? [$inst findITerm GCLK] : [$inst findITerm X]}]
   set pins {}
   foreach load [[$output getNet] getITerms] {
@@ -442,14 +437,14 @@ proc unpad_input {iterm} {
 # are the domain entries first, then the subtree buffers three, two and one
 # levels above the registers, so that the large steps are taken high in the
 # tree with few pads and the leaves take up what is left.
-proc balance_clock {clock entries {routed 0}} {
+proc balance_clock {clock entries} {
   global tree_pad_delay
   set heights [dict create]
   foreach entry $entries {
     tree_levels [lindex $entry 1] heights
   }
   set passes [list entries [lmap entry $entries {lindex $entry 1}]]
-  foreach height [expr {$routed ? {3 2 1} : {3 2 1 1}}] {
+  foreach height {3 2 1 1} {
     set inputs {}
     dict for {name level} $heights {
       if {$level == $height} {
@@ -464,9 +459,7 @@ proc balance_clock {clock entries {routed 0}} {
   # the passes before: a pad's input lightens its parent's net, so that the
   # siblings left without a pad arrive earlier than they did.
   foreach {level inputs} $passes {
-    if {!$routed} {
-      estimate_parasitics -placement
-    }
+    estimate_parasitics -placement
     set latest [dict create]
     set all_latest 0.0
     foreach iterm $inputs {
@@ -485,11 +478,9 @@ proc balance_clock {clock entries {routed 0}} {
       }
     }
 
-    # Take a pad back from each node that a pad took past the latest
-    # register. On a routed layout the ECO legalizes and routes the pads
-    # afterwards, and its next round measures them.
+    # Take a pad back from each node that a pad took past the latest register
     set removed 0
-    for {set round 0} {$round < ($routed ? 0 : 3)} {incr round} {
+    for {set round 0} {$round < 3} {incr round} {
       estimate_parasitics -placement
       set over {}
       foreach iterm $padded {
@@ -508,12 +499,7 @@ proc balance_clock {clock entries {routed 0}} {
       }
     }
     puts "cts: $clock [llength $inputs] nodes at level $level, latest register at [format %.3f $all_latest] ns, [expr {$pads - $removed}] pad buffers"
-    if {!$routed} {
-      detailed_placement
-    }
-  }
-  if {$routed} {
-    return
+    detailed_placement
   }
   estimate_parasitics -placement
   foreach entry $entries {
@@ -528,7 +514,7 @@ proc tree_levels {iterm heights_name} {
   upvar 1 $heights_name heights
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(s?df|dll)} $master] || ($master ne $::clock_gate_cell && ![string match sg13g2_buf_* $master])} {
+  if {[regexp {^sg13g2_(s?df|dll)} $master]} {
     return 0
   }
   set output [expr {$master eq $::clock_gate_cell ? [$inst findITerm GCLK] : [$inst findITerm X]}]
@@ -577,63 +563,4 @@ proc report_tree {file} {
   if {$most > 8} {
     error "cts: a clock net drives $most loads, over the fanout limit of 8"
   }
-}
-
-# Find the domain entries of a built clock: the clock gates and the ungated
-# root below its trunk, hubs, lines and pads
-proc clock_entries {clock} {
-  global clock_gate_cell
-  set block [ord::get_db_block]
-  set entries {}
-  set queue [list [[$block findBTerm $clock] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-        lappend entries [list [lindex [split $name .] 0] $iterm]
-      } elseif {$name eq "clock_tree_${clock}_ungated_root"} {
-        lappend entries [list ${clock}_ungated $iterm]
-      } elseif {[regexp {^clock_tree_(pad_|.*_(pin|trunk_\d+|hub_\d+|line_\d+)$)} $name]} {
-        lappend queue [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return $entries
-}
-
-# Read the register skew of a clock at the slow corner
-proc clock_register_skew {clock} {
-  set arrivals {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[sta::is_clock $pin] && [regexp {^sg13g2_(s?df|dll)} [get_property [$pin instance] ref_name]] &&
-        [get_full_name [get_property $pin clocks]] eq $clock} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-}
-
-# List the tree buffers that drive a clock pin whose slew at the slow corner
-# exceeds the limit
-proc slow_clock_drivers {limit} {
-  set drivers {}
-  foreach pin [get_pins -hierarchical *] {
-    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    if {[get_property $pin slew_max] <= $limit} {
-      continue
-    }
-    set driver [get_full_name [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]]
-    if {[regexp {^(clock_tree_|sram_clock_buffer_)} $driver] && $driver ni $drivers} {
-      lappend drivers $driver
-    }
-  }
-  return $drivers
 }

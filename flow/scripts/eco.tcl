@@ -55,8 +55,152 @@ puts "eco: round $round, before, $electrical slew, capacitance and fanout violat
 
 # Measure the clock trees on the extracted wires. The balance at the tree
 # stage rests on placement estimates, and on cts-21's routed layout the clk
-# registers spread 0.387 ns where the estimate gave 0.177 ns.
+# registers spread 0.387 ns where the estimate gave 0.177 ns. Where a clock
+# spreads more than eco_clock_skew, or a tree pin's slew at the slow corner
+# exceeds eco_clock_slew (in ns), the round pads the early nodes again and
+# sizes up the slow drivers.
+set eco_clock_skew 0.2
+set eco_clock_slew 0.14
 source $::env(FLOW_DIR)/scripts/clock_tree.tcl
+
+# Find the domain entries of a built clock: the clock gates and the ungated
+# root below its trunk, hubs, lines and pads
+proc clock_entries {clock} {
+  global clock_gate_cell
+  set block [ord::get_db_block]
+  set entries {}
+  set queue [list [[$block findBTerm $clock] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        lappend entries $iterm
+      } elseif {$name eq "clock_tree_${clock}_ungated_root"} {
+        lappend entries $iterm
+      } elseif {[regexp {^clock_tree_(pad_|.*_(pin|trunk_\d+|hub_\d+|line_\d+)$)} $name]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $entries
+}
+
+# List the register clock pins below a tree input, and record the height of
+# every tree buffer on the way above its registers. Antenna diodes on the
+# routed nets are passed over.
+proc routed_subtree {iterm heights_name registers_name} {
+  upvar 1 $heights_name heights $registers_name registers
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(s?df|dll)} $master]} {
+    return [list 0 [list "[$inst getName]/[[$iterm getMTerm] getName]"]]
+  }
+  if {$master ne $::clock_gate_cell && ![string match sg13g2_buf_* $master]} {
+    return [list 0 {}]
+  }
+  set output [expr {$master eq $::clock_gate_cell ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+  set height 0
+  set pins {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [routed_subtree $load heights registers] below below_pins
+      set height [expr {max($height, $below)}]
+      lappend pins {*}$below_pins
+    }
+  }
+  incr height
+  if {$master ne $::clock_gate_cell} {
+    dict set heights [$inst getName] $height
+  }
+  dict set registers "[$inst getName]/[[$iterm getMTerm] getName]" $pins
+  return [list $height $pins]
+}
+
+# Pad the early nodes of a routed clock with whole pads from its latest
+# register, at the domain entries and three, two and one levels above the
+# registers, on the extracted wires. The round's legalization and routing
+# place the pads afterwards, and the next round measures them.
+proc balance_routed_clock {clock} {
+  global tree_pad_delay
+  set block [ord::get_db_block]
+  set heights [dict create]
+  set registers [dict create]
+  set entries [clock_entries $clock]
+  foreach iterm $entries {
+    routed_subtree $iterm heights registers
+  }
+  set passes [list entries $entries]
+  foreach height {3 2 1} {
+    set inputs {}
+    dict for {name level} $heights {
+      if {$level == $height} {
+        lappend inputs [[$block findInst $name] findITerm A]
+      }
+    }
+    lappend passes $height $inputs
+  }
+  foreach {level inputs} $passes {
+    set latest [dict create]
+    set all_latest 0.0
+    foreach iterm $inputs {
+      set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pins [dict get $registers $key]
+      if {![llength $pins]} {
+        continue
+      }
+      set late [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+      dict set latest $iterm $late
+      set all_latest [expr {max($all_latest, $late)}]
+    }
+    set pads 0
+    dict for {iterm late} $latest {
+      set count [expr {int(floor(($all_latest - $late) / $tree_pad_delay))}]
+      if {$count > 0} {
+        pad_input $iterm $count
+        incr pads $count
+      }
+    }
+    puts "eco: $clock [dict size $latest] nodes at level $level, latest register at [format %.3f $all_latest] ns, $pads pad buffers"
+  }
+}
+
+# Read the register skew of a clock at the slow corner
+proc clock_register_skew {clock} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[sta::is_clock $pin] && [regexp {^sg13g2_(s?df|dll)} [get_property [$pin instance] ref_name]] &&
+        [get_full_name [get_property $pin clocks]] eq $clock} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# List the tree buffers that drive a clock pin whose slew at the slow corner
+# exceeds the limit
+proc slow_clock_drivers {limit} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set driver [get_full_name [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]]
+    if {[regexp {^(clock_tree_|sram_clock_buffer_)} $driver] && $driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
 set skews {}
 foreach clock {clk pclk} {
   lappend skews [clock_register_skew $clock]
@@ -126,7 +270,7 @@ if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical ==
   # pin over the slew limit
   if {$clock_work} {
     foreach clock {clk pclk} {
-      balance_clock $clock [clock_entries $clock] 1
+      balance_routed_clock $clock
     }
     foreach driver $slow_clock_drivers {
       set cell [get_property [get_cells $driver] ref_name]
