@@ -168,6 +168,13 @@ does to its siblings. A pad that takes its node more than 15 ps past the latest 
 taken back, and the tree is legalized after every pass. The spread that remains is about one
 pad step plus the spread inside a leaf.
 
+The balance rests on placement estimates, and routing moves the arrivals. The ECO therefore
+measures every clock on the extracted wires of the routed layout. Where a clock's registers
+spread more than 0.27 ns, or a tree pin's slew exceeds 0.14 ns at the slow corner, the round pads
+the early nodes again in the same passes (without the second leaf pass), sizes up each tree
+buffer that drives a slow clock pin, and legalizes and routes the changes with its other
+repairs. The next round measures the result.
+
 The SRAM clock pins are not balanced against the registers. Each SRAM is taken off its clock net
 before the tree is built, and is hung back on it before the balance, so that the balance sees its
 load. It is clocked from the nearest trunk, hub or line net from which a branch of its own lands
