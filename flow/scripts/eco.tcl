@@ -56,9 +56,9 @@ puts "eco: round $round, before, $electrical slew, capacitance and fanout violat
 # Measure the clock trees on the extracted wires. The balance at the tree
 # stage rests on placement estimates, and on cts-21's routed layout the clk
 # registers spread 0.387 ns where the estimate gave 0.177 ns. Where a clock
-# spreads more than eco_clock_skew, or a tree pin's slew at the slow corner
-# exceeds eco_clock_slew (in ns), the round pads the early nodes again and
-# sizes up the slow drivers. Each such round adds pads and moves the latest
+# spreads more than eco_clock_skew (in ns), the round pads the early nodes
+# again, and where a tree pin's slew at the slow corner exceeds
+# eco_clock_slew, it sizes up the pin's driver if a larger cell exists. Each such round adds pads and moves the latest
 # register later (2.50 to 2.60 ns in the first release build of this tree,
 # with 553 more pads for 0.245 ns of skew), so the skew limit stays 30 ps
 # under the own check's 0.3 ns rather than at the tree stage's aim.
@@ -210,8 +210,13 @@ foreach clock {clk pclk} {
 }
 set skew [tcl::mathfunc::max {*}$skews]
 set slow_clock_drivers [slow_clock_drivers $eco_clock_slew]
-set clock_work [expr {$skew > $eco_clock_skew || [llength $slow_clock_drivers]}]
-puts "eco: round $round, before, register skew clk [format %.3f [lindex $skews 0]] ns, pclk [format %.3f [lindex $skews 1]] ns, [llength $slow_clock_drivers] tree drivers over [format %.3f $eco_clock_slew] ns of clock slew"
+set larger_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set resizable [lmap driver $slow_clock_drivers {
+  expr {[dict exists $larger_cells [get_property [get_cells $driver] ref_name]] ? $driver : [continue]}
+}]
+set clock_balance [expr {$skew > $eco_clock_skew}]
+set clock_work [expr {$clock_balance || [llength $resizable]}]
+puts "eco: round $round, before, register skew clk [format %.3f [lindex $skews 0]] ns, pclk [format %.3f [lindex $skews 1]] ns, [llength $slow_clock_drivers] tree drivers over [format %.3f $eco_clock_slew] ns of clock slew, [llength $resizable] of them with a larger cell"
 set clock_figures [open $reports/eco_${round}_clock.txt w]
 puts $clock_figures $skew
 close $clock_figures
@@ -271,18 +276,16 @@ if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical ==
   # Balance the clocks again on the extracted wires, with whole pads from
   # the latest register, and size up each tree buffer that drives a clock
   # pin over the slew limit
-  if {$clock_work} {
+  if {$clock_balance} {
     foreach clock {clk pclk} {
       balance_routed_clock $clock
     }
-    foreach driver $slow_clock_drivers {
-      set cell [get_property [get_cells $driver] ref_name]
-      set larger [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16} $cell]
-      if {$larger ne $cell} {
-        replace_cell $driver $larger
-        puts "eco: $driver sized from $cell to $larger for its clock slew"
-      }
-    }
+  }
+  foreach driver $resizable {
+    set cell [get_property [get_cells $driver] ref_name]
+    set larger [dict get $larger_cells $cell]
+    replace_cell $driver $larger
+    puts "eco: $driver sized from $cell to $larger for its clock slew"
   }
 
   # Repair slew, capacitance and fanout on the extracted wires. Without a
