@@ -58,10 +58,11 @@ puts "eco: round $round, before, $electrical slew, capacitance and fanout violat
 # registers spread 0.387 ns where the estimate gave 0.177 ns. Where a clock
 # spreads more than eco_clock_skew (in ns), the round pads the early nodes
 # again, and where a tree pin's slew at the slow corner exceeds
-# eco_clock_slew, it sizes up the pin's driver if a larger cell exists. Each such round adds pads and moves the latest
-# register later (2.50 to 2.60 ns in the first release build of this tree,
-# with 553 more pads for 0.245 ns of skew), so the skew limit stays 30 ps
-# under the own check's 0.3 ns rather than at the tree stage's aim.
+# eco_clock_slew, it sizes up the pin's driver if a larger cell exists.
+# Each balance adds pads and moves the latest register later (2.50 to
+# 2.60 ns in the first release build of this tree, with 553 more pads for
+# 0.245 ns of skew), so the skew limit stays 30 ps under the own check's
+# 0.3 ns rather than at the tree stage's aim.
 set eco_clock_skew 0.27
 set eco_clock_slew 0.14
 source $::env(FLOW_DIR)/scripts/clock_tree.tcl
