@@ -287,8 +287,8 @@ The SPEF is extracted by OpenRCX with the flow's rules for the kit, which come f
 reference extractor and are nominal only. The slow and fast files scale every ground and
 coupling capacitance by 1.12 and 0.88, the spread of the kit's min and max rule sets, which is
 what the sign-off timing applies too. Resistance is nominal at every corner. Coupling below
-0.1 fF is grounded. The outputs of the 791 clock-tree dummy loads (``clkload*``) are open and
-have no parasitics. Every other driver is annotated.
+0.1 fF is grounded. Every driver is annotated, since the clock trees of release 1.1 have no dummy
+loads.
 
 The netlists are written by ``write_verilog`` from the same database, and their names match the
 SPEF and the constraints. The tie cell behind ``apb_prdata[31:16]`` reaches the ports through

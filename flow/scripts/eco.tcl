@@ -174,6 +174,41 @@ proc balance_routed_clock {clock} {
   }
 }
 
+# Give each net that the incremental global route left without guides (a
+# pad and its node abut, so that both pins share one routing cell) guides
+# on the lower layers over its pins, and return how many nets had none. In
+# the first release build of this tree, 278 such pad nets stayed unrouted.
+proc guide_local_nets {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set margin [expr {3 * [$block getDefUnits]}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    if {[llength $pins] + [llength [$net getBTerms]] < 2 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $pins {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $pins {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $pins {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $pins {$box yMax}]]
+    set box [odb::Rect]
+    $box init [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+    foreach name {Metal1 Metal2 Metal3} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+    incr count
+  }
+  return $count
+}
+
 # Read the register skew of a clock at the slow corner
 proc clock_register_skew {clock} {
   set arrivals {}
@@ -440,6 +475,7 @@ if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical ==
   }
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
+  puts "eco: [guide_local_nets] nets within one routing cell given guides"
   set_routing_layers -signal Metal1-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
   detailed_route -output_drc $reports/eco_${round}_drc.rpt -verbose 1
 
