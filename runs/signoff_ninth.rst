@@ -6,9 +6,9 @@ signoff-9 is the release run of release 1.1, the first with the flow's own clock
 It ran as ``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` in a clean clone of commit fe49f23 on
 this machine, from 18:10. Both revisions were placed, given their trees, routed globally and in
 detail from fe49f23's scripts. The ECO changed while the run stood at the routed layouts, and
-the clone was brought forward to each ECO commit before the stage read it (f90208e to 5cbeea0).
+the clone was brought forward to each ECO commit before the stage read it (f90208e to febca18).
 Every commit after fe49f23 changes only the ECO script, documents and records, so every stage
-input up to the routed layout is fe49f23's, and the ECO and all after it are 5cbeea0's.
+input up to the routed layout is fe49f23's, and the ECO and all after it are febca18's.
 
 What happened at the ECO
 ========================
@@ -47,9 +47,21 @@ extracted base layout was already 13.9 mW against the 14 mW target, so that roun
 and the limit raised to 0.27 ns (4c0e474). The base's ECO was started again from its routed
 layout. Its second round then balanced once more, because two ``sg13g2_buf_16`` drivers over
 0.14 ns of clock slew also set off a balance; that round was stopped too, and from 573eea2 a
-balance follows the skew limit alone and only drivers with a larger cell count as slow. Stopping
-the base's round also ended the run's top-level make and, with it, the narrow revision's ECO
-loop. Both revisions' ECOs were then run again from their routed layouts with 5cbeea0's
-script, each in a make of its own in the same clone (``make -k REVISION=... final
-check-floorplan own-checks views check-views``), and the sign-off runs, the pin comparison and
-the power classes were run after them with the same targets that ``make signoff`` calls.
+balance follows the skew limit alone and only drivers with a larger cell count as slow.
+Stopping the base's round also ended the run's top-level make and, with it, the narrow
+revision's ECO loop.
+
+The base's ECO then ran to its end (three rounds, clean), but check-views found 278 pad outputs
+without parasitics in every corner's SPEF::
+
+   FAIL slow_1p08V_125C SPEF: 93817 nets, 278 connected drivers unannotated (clock_tree_pad_10117098/X ...)
+
+Each of these pads abuts the node that it drives, so that both pins lie in one routing cell. The
+incremental global route gave such new nets no guides, and the detailed router left them
+without a wire; the routed layout before the ECO had none. From febca18 each ECO round gives
+such nets guides on Metal1 to Metal3 over their pins before detailed routing; on that layout
+the router then connected all 278 with no violation. Both revisions' ECOs were run again from
+their routed layouts with febca18's script, each in a make of its own in the same clone
+(``make -k REVISION=... THREADS=7 final check-floorplan own-checks views check-views``), and
+the sign-off runs, the pin comparison and the power classes were run after them with the same
+targets that ``make signoff`` calls.

@@ -204,13 +204,15 @@ Clock budgets
        register arrival. The tree is built to about half of it, because routing and the
        timing repair move the arrivals after the tree.
    * - clk register insertion delay at the slow corner
-     - 2.3 ns
+     - 2.7 ns
      - the pin buffer, a trunk repeater, a hub, a line, a gate, its buffer, a root, up to two
-       split levels and four levels below the root, about 0.12 to 0.2 ns each, with the pads
-       that bring the other domains to the latest. The kit's fanout limit of 8 sets the four
-       levels under the largest gate (3,720 registers), and the gate cell sets the buffer and the
-       root, so a tree of this shape cannot reach 1.5 ns. With a tree of equal depth the 5%
-       derate costs each cross-domain path about 0.1 ns per nanosecond below the hub.
+       split levels and four levels below the root, about 0.12 to 0.2 ns each, which gives 2.1 to
+       2.25 ns at the tree stage with the pads that bring the other domains to the latest. The
+       ECO's pads then bring the early registers up to the latest routed one, 2.60 ns in the
+       base of release run signoff-9. The kit's fanout limit of 8 sets the four levels under
+       the largest gate (3,720 registers), and the gate cell sets the buffer and the root, so a
+       tree of this shape cannot reach 1.5 ns. With a tree of equal depth the 5% derate costs
+       each cross-domain path about 0.1 ns per nanosecond below the hub.
    * - Slew at every tree pin, slow, typical and fast corners
      - 150 ps
      - the sign-off limit at the register clock pins, held at every tree pin. The cells are

@@ -93,19 +93,23 @@ unit testbench exercises the hold branches that the top level never reaches.
 | `make test` | the CI test: sign-off of lock, design, testbench, coverage and mutants, the FFT unit testbench with its selftest, the flow through placement with its checks, and the sign-off tool's early check on the placed database |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/fonyod_mep/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations and the pin comparison; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and `SIGNOFF_FLAGS=--release` applies the release bars, in runs of their own, since the command refuses both at once |
+| `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations, the pin comparison and the power by class; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and `SIGNOFF_FLAGS=--release` applies the release bars, in runs of their own, since the command refuses both at once |
 | `make place REVISION=narrow` | any stage of the narrow revision, into `build/fonyod_mep_narrow/`; its scan chains are stitched in the base's order, which sign-off's frozen check holds |
 | `make views` | LEF, Liberty at three corners, netlists, SPEF, SDC and the pin list from the routed database, into `build/fonyod_mep/views/` (or the narrow folder) |
 | `make view-figures` | the port-timing rows of the integration notes, read from the Liberty views |
 | `make compare-pins` | compares the pins and outlines of the two routed layouts |
-| `make clock-report` | insertion delay, skew and slew of the final clock trees at slow, typical and fast |
+| `make clock-report` | insertion delay, skew and slew of the final clock trees at slow, typical and fast; fails on a tree pin over 150 ps |
+| `make power-classes` | sums sign-off's per-instance power list by class (tree buffers, dummy loads, clock gates, registers, SRAMs, other) and holds the tree to 14 mW and the block to 53 mW; `make power-classes-selftest` shows it failing on a damaged list |
 | `make area-account` | the cell area that each stage added, by class |
 | `make unit-fft` | the FFT unit testbench, which holds the last stage |
 | `python3 model/gen_cases.py` | writes the testbench's cases in `tests/cases/` from the reference model |
 
-Every stage reruns when the content of its inputs changes. `THREADS` (default 4) sets the thread
-count of every OpenROAD run; at a fixed count, runs repeat on one machine, but signoff-8 placed
-differently from signoff-7 on another machine from the same flow files.
+Every stage reruns when the content of its inputs changes. The tree stage and global routing
+also print the flow's estimate of the clock-tree power at the typical corner
+(`logs/6_tree_power.log`, `logs/7_tree_power.log`). `THREADS` (default 4) sets the thread count of
+every OpenROAD run. Placement has not repeated even on one machine at a fixed count: signoff-9's
+clone placed the base at -0.034 ns, where a clone of 45f6747 an hour earlier, whose placement
+scripts and settings differ only in clock-tree lines, placed it at -0.278 ns.
 
 ## Layout of the repository
 
