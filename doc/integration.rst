@@ -211,12 +211,13 @@ clock tree against those figures. The port budgets under Port timing count from 
 arrival at the block's registers, and the large hold values at the pins below assume that
 balance.
 
-The figures below were read from the views of release run signoff-8 (commit 5f21c70) by
+The figures below were read from the views of release run signoff-9 (commit febca18) by
 ``make view-figures`` (``flow/scripts/view_figures.py``), which prints these rows: the smaller
-and larger of rise and fall for the insertion delays, the larger for the other arcs. Each revision's models are
-written from its own layout, and its figures differ with its placement and clock tree.
+and larger of rise and fall for the insertion delays, the larger for the other arcs. Each
+revision's models are written from its own layout, and its figures differ with its placement
+and clock tree.
 
-.. list-table:: Port timing in the base models of signoff-8 (ns)
+.. list-table:: Port timing in the base models of signoff-9 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -225,23 +226,23 @@ written from its own layout, and its figures differ with its placement and clock
      - typical
      - fast
    * - ``clk`` insertion delay, min to max
-     - 1.34 to 2.68
-     - 0.86 to 1.77
-     - 0.60 to 1.23
+     - 1.16 to 2.45
+     - 0.74 to 1.56
+     - 0.50 to 1.06
    * - ``pclk`` insertion delay, min to max
-     - 1.06 to 1.32
-     - 0.70 to 0.86
-     - 0.48 to 0.59
+     - 1.27 to 1.48
+     - 0.82 to 0.93
+     - 0.55 to 0.63
    * - ``clk`` to ``mom_power[0]`` at 20 fF
-     - 3.39
-     - 2.16
-     - 1.47
+     - 3.62
+     - 2.27
+     - 1.52
    * - ``dwell_i[0]`` setup, hold
-     - -1.24, 1.35
-     - -0.84, 0.90
-     - -0.63, 0.67
+     - -1.19, 1.31
+     - -0.76, 0.83
+     - -0.53, 0.56
 
-.. list-table:: Port timing in the narrow models of signoff-8 (ns)
+.. list-table:: Port timing in the narrow models of signoff-9 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -250,26 +251,29 @@ written from its own layout, and its figures differ with its placement and clock
      - typical
      - fast
    * - ``clk`` insertion delay, min to max
-     - 1.40 to 2.76
-     - 0.90 to 1.83
-     - 0.62 to 1.28
+     - 1.31 to 2.66
+     - 0.85 to 1.71
+     - 0.58 to 1.19
    * - ``pclk`` insertion delay, min to max
-     - 1.12 to 1.30
-     - 0.71 to 0.84
-     - 0.49 to 0.57
+     - 1.17 to 1.35
+     - 0.74 to 0.86
+     - 0.49 to 0.58
    * - ``clk`` to ``mom_power[0]`` at 20 fF
-     - 3.45
-     - 2.20
-     - 1.49
+     - 3.65
+     - 2.32
+     - 1.57
    * - ``dwell_i[0]`` setup, hold
-     - -1.24, 1.36
-     - -0.81, 0.88
-     - -0.59, 0.63
+     - -1.52, 1.64
+     - -0.98, 1.06
+     - -0.69, 0.73
 
-The flow's own measurement of the same layouts gives the ``clk`` registers' clock arrival at slow
-as 2.026 to 2.703 ns in the base and 2.136 to 2.841 ns in the narrow revision (the signoff-8 run
-record). The models' minimum on ``clk`` lies below that; which clock pin gives it was not
-traced.
+The flow's own measurement of the same layouts gives the ``clk`` registers' clock arrival as
+2.348 to 2.599 ns at slow, 1.450 to 1.599 ns at typical and 1.009 to 1.114 ns at fast in the
+base, and 2.600 to 2.819, 1.606 to 1.763 and 1.128 to 1.256 ns in the narrow revision
+(``make clock-report``). The ``pclk`` registers arrive at 1.470 to 1.576 ns (base) and 1.340 to
+1.445 ns (narrow) at slow. The models' minimum on ``clk`` lies below the registers' range, as it
+did in release 1.0, and which clock pin gives it was not traced; the SRAM clocks, which lead
+the registers by design, arrive at 1.34 to 1.58 ns at slow in the base.
 
 The models leave out the following:
 
@@ -357,6 +361,11 @@ side moves west with the edge by the strip width, so a TopMetal2 grid that serve
 serves the narrow revision too where it reaches the block. The LEF of each revision gives the
 exact shapes. The static IR drop is held to 3% of the supply, fed at these pins, and your grid's
 drop adds to it.
+
+On the testbench's sustained workload at the typical corner the block draws 49.3 mW in the base
+and 50.1 mW in the narrow revision (sign-off's power of release run signoff-9). Of that, the
+clock trees take 14.0 and 14.4 mW, the registers 20.9 and 21.2 mW and the SRAMs 7.8 mW
+(``make power-classes``). Release 1.0 drew 64.9 and 65.6 mW, 27.2 and 27.9 mW of it in its trees.
 
 Port timing
 ===========

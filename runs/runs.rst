@@ -562,6 +562,26 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - not routed
      - not counted
      - not counted
+   * - signoff-9
+     - ea141bd RTL, flow of fe49f23 to the routed layout and of febca18 from the ECO, release run on this machine; record run of sign-off
+     - ECO, GDS, views, own checks and the sign-off record run
+     - +0.121 (flow)
+     - 0
+     - +0.046 (flow, fast)
+     - 0
+     - 0
+     - 74,253
+     - see runs/signoff.csv
+   * - signoff-9, narrow
+     - as signoff-9, narrow outline; the last ECO round completed by hand after RSZ-0074
+     - ECO, GDS, views, own checks and the sign-off record run
+     - +0.081 (flow)
+     - 0
+     - +0.052 (flow, fast)
+     - 0
+     - 0
+     - 74,253
+     - see runs/signoff.csv
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -593,3 +613,4 @@ Records
 - grt-7 to grt-12, narrow-4, place-10, eco-5, eco-6, signoff-7: `signoff_seventh.rst`
 - signoff-8, cts-14: `signoff_eighth.rst`
 - cts-15 to cts-21: `clock_tree_second.rst`
+- signoff-9: `signoff_ninth.rst`

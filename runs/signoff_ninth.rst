@@ -65,3 +65,73 @@ their routed layouts with febca18's script, each in a make of its own in the sam
 (``make -k REVISION=... THREADS=7 final check-floorplan own-checks views check-views``), and
 the sign-off runs, the pin comparison and the power classes were run after them with the same
 targets that ``make signoff`` calls.
+
+The narrow revision's ECO with febca18's script measured and repaired three rounds and stopped
+in its fourth with an error of the resizer::
+
+   eco: round 3, before, slow corner, setup 0.086 ns (tns 0.000), hold 0.234 ns
+   eco: round 4, before, slow corner, setup 0.081 ns (tns 0.000), hold 0.234 ns
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout5900/X' and net 'net5892' at grid (1443600, 558000): found route to 1 pins, expected 5
+
+The net's guides most likely came from the local-net step of an earlier round, which gives one
+box of guides over all pins of any net that the incremental global route left without guides,
+and the resizer could not read them as a route; this was not traced further. The loop's rule
+chooses between the layouts measured so far (eco_2 at +0.086 ns and eco_3 at +0.081 ns, both
+with hold met and three of the flow's own 0.75 ns slew misses) the later one, so eco_3 was
+copied to ``final.odb`` and ``final.def`` by hand and extracted and timed with the recipe's own
+commands, and the rest of the narrow build ran under make. Until the step is limited to nets
+whose pins abut, an ECO round after one that guided such nets can stop the same way.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own, slow corner unless named)
+     - base
+     - narrow
+   * - setup, hold at slow, hold at fast (ns)
+     - +0.121, +0.201, +0.046
+     - +0.081, +0.234, +0.052
+   * - clk register insertion and skew (ns)
+     - 2.348 to 2.599, 0.251
+     - 2.600 to 2.819, 0.219
+   * - clk skew at typical and fast (ns)
+     - 0.149, 0.105
+     - 0.157, 0.128
+   * - pclk register insertion and skew (ns)
+     - 1.470 to 1.576, 0.107
+     - 1.340 to 1.445, 0.105
+   * - worst tree-pin slew, slow, typical, fast (ns)
+     - 0.148, 0.097, 0.082
+     - 0.172 (7 pins over 0.150), 0.119, 0.105
+   * - SRAM clock arrival at slow (ns)
+     - 1.34 to 1.58
+     -
+   * - routed utilization
+     - 62.4%
+     - 69.4%
+   * - tree buffers, total power at typical (mW, power classes of the record run's list)
+     - 14.026, 49.321
+     - 14.402, 50.126
+
+Release 1.0's base had 27.2 mW of tree buffers and 2.1 mW of dummy loads in 64.9 mW. The
+base's tree now has 945 ``sg13g2_buf_4``, 350 ``sg13g2_buf_8`` and 166 ``sg13g2_buf_16`` cells in
+its subtrees (10.4 mW), 1,501 ``sg13g2_buf_2`` pads (2.6 mW), 56 SRAM branch buffers (0.7 mW)
+and 11 trunk, hub and line buffers (0.35 mW). The pads were not foreseen at the tree's design:
+the tree stage's estimate was 12.9 mW, and the ECO's balance of the routed skew added 876 pads.
+
+The SRAM clocks lead the earliest clk register by 0.77 to 1.01 ns in the base, more than the
+0.5 to 0.65 ns that the tree stage aims at, because the ECO's pads raise the early registers
+after the SRAM branches are built. The read paths gain the same (final timing: SRAM read path
+slack 2.19 to 2.43 ns), and SRAM input setup and hold are met at both corners.
+
+Not run or not checked
+======================
+
+- ``signoff run --release`` was not run on these layouts within the session, so the release bars
+  (nothing open, the record within 2% of runs/signoff.csv) were not applied, and release 1.1 is
+  not declared.
+- The pin comparison and ``make power-classes`` ran by hand after the record runs, not within
+  ``make signoff``.
