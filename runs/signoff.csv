@@ -1,31 +1,31 @@
 name,figure,value
 fonyod_mep,bench_cycles_per_gate,390
 fonyod_mep,bench_max_latency_cycles,635
-fonyod_mep,cell_area_um2,1.46657e+06
+fonyod_mep,cell_area_um2,1.39368e+06
 fonyod_mep,core_area_um2,2.86752e+06
 fonyod_mep,die_area_um2,3.0779e+06
 fonyod_mep,excepted_endpoints,3878
 fonyod_mep,exceptions,14
-fonyod_mep,hold_slack_ns,0.050815
+fonyod_mep,hold_slack_ns,0.046109
 fonyod_mep,max_delays_ns,67.5
 fonyod_mep,period_ns,7.5
-fonyod_mep,power_mw,64.8762
-fonyod_mep,setup_slack_ns,0.005183
+fonyod_mep,power_mw,49.3205
+fonyod_mep,setup_slack_ns,0.120757
 fonyod_mep,synth_cells,75247
 fonyod_mep,timed_endpoints,53398
-fonyod_mep,wire_length_um,4.51186e+06
+fonyod_mep,wire_length_um,4.48557e+06
 fonyod_mep_narrow,bench_cycles_per_gate,390
 fonyod_mep_narrow,bench_max_latency_cycles,635
-fonyod_mep_narrow,cell_area_um2,1.47958e+06
+fonyod_mep_narrow,cell_area_um2,1.41297e+06
 fonyod_mep_narrow,core_area_um2,2.60645e+06
 fonyod_mep_narrow,die_area_um2,2.80615e+06
 fonyod_mep_narrow,excepted_endpoints,3878
 fonyod_mep_narrow,exceptions,14
-fonyod_mep_narrow,hold_slack_ns,0.058784
+fonyod_mep_narrow,hold_slack_ns,0.051946
 fonyod_mep_narrow,max_delays_ns,67.5
 fonyod_mep_narrow,period_ns,7.5
-fonyod_mep_narrow,power_mw,65.6192
-fonyod_mep_narrow,setup_slack_ns,0.044902
+fonyod_mep_narrow,power_mw,50.1264
+fonyod_mep_narrow,setup_slack_ns,0.081499
 fonyod_mep_narrow,synth_cells,75247
 fonyod_mep_narrow,timed_endpoints,53398
-fonyod_mep_narrow,wire_length_um,5.2538e+06
+fonyod_mep_narrow,wire_length_um,5.16288e+06

@@ -12,70 +12,65 @@ and a narrow revision that gives a full-height strip of its east edge to the pro
 |---|---|
 | ![Base layout](runs/route.png) | ![Narrow layout](runs/route_narrow.png) |
 
-*Final layouts of release run signoff-8 (runs/runs.rst). Working banks along the north and
-south edges, the dwell pair at the west, the spectrum pair at the east. The base keeps the east
-strip free; the narrow revision is 176.64 um narrower, and its spectrum pair moves west with the
-edge.*
+*Final layouts of release run signoff-9 (runs/signoff_ninth.rst). Working banks along the north
+and south edges, the dwell pair at the west, the spectrum pair at the east. The base keeps the
+east strip free; the narrow revision is 176.64 um narrower, and its spectrum pair moves west with
+the edge.*
 
 ## Targets and results
 
-Release 1.0 is commit 2628250. Its release run, signoff-8, gives SIGNOFF PASS for `fonyod_mep`
-(30 checks passed) and for `fonyod_mep_narrow` (31 passed, the frozen logic check against the
-base's final layout among them), and the pin comparison passes. One target of the project's own
-is missed: the clk register clock skew, 0.677 ns in the base and 0.705 ns in the narrow
-revision against the flow's target of 0.3 ns, after the tree variants cts-6 to cts-14. It stays
-open in signoff/pending, and `make signoff` reports that own check as failed. The release bar
-asks for every own script to pass as well, so by that bar the design is not signed off: the
-machine's sign-off passes both levels, and the skew target is open.
+Release 1.1 replaces the generic clock trees of release 1.0 with the flow's own tree builder
+and changes no RTL. Its release run, signoff-9, built both revisions from a clean clone on this
+machine: placement, trees and routing from commit fe49f23, the ECO and everything after it from
+commit febca18, which changes only the ECO script. runs/signoff_ninth.rst says why and how the
+clone was brought forward, and that the narrow revision's last ECO round was completed by hand.
+`signoff run --record` on the final layouts gives `SIGNOFF PASS fonyod_mep: 28 passed` and
+`SIGNOFF PASS fonyod_mep_narrow: 29 passed` (the frozen logic check against the base's final
+layout among them), and the pin comparison passes. The release bars (`signoff run --release`) were not run on these layouts
+within the session, so release 1.1 is not declared, and three of the job's targets are missed.
+The clock-tree power is 14.03 mW in the base and 14.40 mW in the narrow revision against 14 mW.
+The narrow revision has 7 tree pins over 150 ps at the slow corner (worst 172 ps). The clk
+insertion delay of 2.35 to 2.60 ns in the base is short of the aim of 1.5 ns, which the tree's
+structure cannot reach. All three stand in signoff/pending with their causes, and
+`make signoff` reports the power check and the narrow revision's clock report as failed.
 
-The layouts were built by `make signoff THREADS=6 SIGNOFF_FLAGS=--release` in a clean clone of
-commit 5f21c70 (runs/signoff_eighth.rst). The figures below are sign-off's, from
-`signoff run --record` on those layouts (runs/signoff.csv), unless named as the flow's own.
-The release verdicts come from `make signoff SIGNOFF_FLAGS=--release` at commit 2628250 in the
-same clone. That commit renews runs/signoff.csv from the record runs and changes no input of a
-flow stage, so every stage was found current and only the own checks, the sign-off runs and the
-pin comparison ran again.
+Release 1.0 is commit 2628250, with release run signoff-8 (SIGNOFF PASS at both levels). Its
+column below gives signoff-8's figures.
 
-| Target | Limit | Base (signoff-8) | Narrow (signoff-8) |
-|---|---|---|---|
-| clk, setup at slow corner with OCV | 7.5 ns, slack >= 0 | +0.005 ns (`u_fft.shift[2]` to `power_lower[31]`) | +0.045 ns (`u_fft.shift[1]` to `power_lower[31]`) |
-| Hold, every mode and corner | slack >= 0 | +0.051 ns at fast | +0.059 ns at fast |
-| Moments bit-exact to the reference model | every gate | 11 of 11 runs on RTL, synthesised and final netlists | 11 of 11 runs on RTL, synthesised and final netlists |
-| Throughput (bench_cycles_per_gate) | at most 532 cycles | 390 | 390 |
-| Latency (bench_max_latency_cycles) | at most 800 cycles | 635 | 635 |
-| Cells (sign-off's count, buffers and ties aside) | about 32,000 planned, 96,000 at sign-off | 74,253 | the same netlist logic |
-| Die area | at most 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um, 3,077,900 um2 | 1824.00 x 1538.46 um, 2,806,150 um2 |
-| Utilization (the flow's own) | 50% and 55% at the start | 50.2% at the floorplan, 65.0% routed | 55.2% at the floorplan, 72.0% routed |
-| Clock-pin slew at typical | at most 150 ps | 55.8 ps | 45.9 ps |
-| Port register skew on clk at slow | at most 0.5 ns | 0.309 ns | 0.199 ns |
-| Slew, load and fanout | the kit's limits | no pin over; worst SRAM pin load 23.7 fF (limit 64) | no pin over; worst SRAM pin load 27.4 fF |
-| Static IR drop | at most 3% per rail | 0.21% | 0.24% |
-| Routing, antennas, DRC, LVS | clean | pass | pass |
-| Power on the sustained workload | | 64.9 mW | 65.6 mW |
-| Register clock skew (the flow's own target) | at most 0.3 ns | clk 0.677 ns, pclk 0.243 ns (slow): open | clk 0.705 ns, pclk 0.180 ns: open |
-| Netlist logic, ports and pin order against the base's final layout | kept | | pass |
-| Pins against the base | only the east edge moves | | pass (runs/compare_pins.txt) |
+| Target | Limit | Base, 1.1 (signoff-9) | Narrow, 1.1 (signoff-9) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
+|---|---|---|---|---|---|
+| clk setup at slow with OCV | slack >= 0, flow aims at +0.1 ns | +0.121 ns | +0.081 ns | +0.005 ns | +0.045 ns |
+| Hold, every mode and corner | slack >= 0 | +0.046 ns at fast | +0.052 ns at fast | +0.051 ns | +0.059 ns |
+| Moments bit-exact, throughput, latency | every gate, 532 and 800 cycles | bench and gate-level runs pass, 390, 635 | the same | 11 of 11 runs, 390, 635 | the same |
+| clk register skew at slow (own) | at most 0.3 ns | 0.251 ns | 0.219 ns | 0.677 ns | 0.705 ns |
+| pclk register skew at slow (own) | at most 0.3 ns | 0.107 ns | 0.105 ns | 0.243 ns | 0.180 ns |
+| clk register insertion at slow (own) | aim 1.5 ns, well under 1.0's | 2.348 to 2.599 ns | 2.600 to 2.819 ns | 2.026 to 2.703 ns | 2.136 to 2.841 ns |
+| Worst tree-pin slew, slow / typical / fast (own) | 150 ps at every corner | 148 / 97 / 82 ps | 172 / 119 / 105 ps, 7 pins over at slow | 200 ps at slow, 20 pins over | |
+| Register clock-pin slew at typical (sign-off) | at most 150 ps | 93.6 ps | 85.4 ps | 55.8 ps | 45.9 ps |
+| Port register skew on clk at slow (sign-off) | at most 0.5 ns | 0.122 ns | 0.128 ns | 0.309 ns | 0.199 ns |
+| Clock-tree power at typical, sustained workload (own, from sign-off's list) | at most 14 mW | 14.03 mW | 14.40 mW | 27.2 mW | 27.9 mW |
+| Total power (sign-off) | at most 53 mW | 49.3 mW | 50.1 mW | 64.9 mW | 65.6 mW |
+| Cell area (sign-off), routed utilization (flow) | not above 1.0 | 1,393,681 um2, 62.4% | 1,412,973 um2, 69.4% | 1,466,570 um2, 65.0% | 1,479,580 um2, 72.0% |
+| Static IR drop | at most 3% per rail | 0.17% | 0.22% | 0.21% | 0.24% |
+| Electrical, routing, antennas, DRC, LVS | clean | pass | pass | pass | pass |
+| Die area | 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um | 1824.00 x 1538.46 um | the same | the same |
+| Netlist logic, ports and pin order against the base | kept | | pass | | pass |
+| Pins against the base | only the east edge moves | | pass | | pass |
 
-Closed in the releases up to signoff-8: setup at slow,
-hold, SRAM pin loads and slews, clock-pin slew, antennas after every route, the ECO's figure
-matching sign-off's (flow +0.005 and +0.045 ns against sign-off's +0.005 and +0.045 ns),
-the crossing entry of the pclk chain, the narrow revision's frozen logic and its setup. The
-runs behind each step are in runs/runs.rst.
+The tree figures marked "own" come from the flow's clock report and measurement on the final
+layouts (`make clock-report`, `make measure-final`), the others from sign-off's record runs
+(runs/signoff.csv) or, for the power classes, from `make power-classes` on their power lists.
+The clock trees are described in the specification's Clock trees section, and runs
+cts-15 to cts-21 (runs/clock_tree_second.rst) led to them.
 
-signoff-7 (commit 3bbbdcd) had reached SIGNOFF PASS for the base in its record run; its machine
-stopped during its remaining sign-off runs, and signoff-8 rebuilt both revisions from scratch
-on a new machine. Its placement figures differ from signoff-7's for the same flow files and
-thread count (runs/signoff_eighth.rst): `THREADS` makes runs repeat on one machine, not across
-machines.
-
-RTL freeze is declared again at commit ea141bd. The release timing reports of signoff-2 and
-signoff-3 called for it (runs/signoff_second.rst, runs/signoff_third.rst), and
-doc/design_review.rst records its review. From here on an RTL change needs a reason from a
-report, a review or a failing test.
-
-The block is flat, so there is no hierarchy to time flat. Coverage and the mutant bars pass in
-CI and in sign-off; the six surviving mutants are explained in runs/mutants.rst, and the FFT
-unit testbench exercises the hold branches that the top level never reaches.
+Closed in release 1.1: the clk and pclk register skew at the slow corner in both revisions
+(release 1.0's last open row), the slew at every tree pin at every corner in the base, the total
+power (49.3 and 50.1 mW against 53 mW), and cell area and routed utilization below release 1.0's.
+Setup now ends with the 0.1 ns margin that every repair aims at in the base (+0.121 ns at
+sign-off), and at +0.081 ns in the narrow revision. Open: the clock-tree power, where 1,501
+pad buffers take 2.6 mW in the base (625 from the tree stage's balance, 876 from the ECO's balance
+of the routed skew), the narrow revision's slow tree pins, whose `sg13g2_buf_16` drivers the ECO
+cannot size up, and the insertion delay.
 
 ## What you need
 
