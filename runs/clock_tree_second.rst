@@ -143,5 +143,11 @@ signoff-8's own tree it gives 29.2 mW at the tree stage and 30.1 mW at global ro
 Not checked
 ===========
 
-None of these runs was routed; the release run takes the tree of cts-21 through routing. The
-figures rest on placement estimates, at the slow corner only for the arrivals.
+Only cts-21 was routed, as a scratch run through global and detailed routing and one ECO round
+without the ECO's timing repairs being judged. On its extracted layout the clk registers spread
+0.387 ns (1.946 to 2.333 ns) where the estimate gave 0.177 ns, and 14 clock pins were over 150 ps
+at the slow corner (worst 0.262 ns at an SRAM branch buffer, 0.166 ns at the hub inputs). One
+ECO round that padded the early nodes again brought the spread to 0.200 ns. This led to the
+trunk repeater, the gate buffer and the ECO's clock balance that the release run carries
+(runs/signoff_ninth.rst). The other figures rest on placement estimates, at the slow corner only
+for the arrivals.
