@@ -145,7 +145,9 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb $(HASH)/route.sha1
 # Repair timing on the extracted wires in rounds, each on the wires that the
 # round before routed, until nothing is missed, a round gains nothing or
 # ECO_ROUNDS have run. Then write the final database and DEF from the round
-# whose extracted layout misses least (eco_best.py).
+# whose extracted layout misses least (eco_best.py). A round after the first
+# that fails ends the loop, and the choice is made among the layouts that
+# the rounds before it measured.
 ECO_ROUNDS ?= 5
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb $(HASH)/eco.sha1
@@ -153,8 +155,12 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb $(HASH)/eco.sha1
 	while :; do \
 	  EXTRACT_ODB=$$input.odb EXTRACT_STEM=$$input \
 	    $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/9_extract_$$round.log | $(call show,extract) || exit 1; \
-	  ECO_INPUT=$$input ECO_OUTPUT=$(BUILD_DIR)/eco_$$round ECO_ROUND=$$round \
-	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$$round.log | $(call show,eco) || exit 1; \
+	  if ! ECO_INPUT=$$input ECO_OUTPUT=$(BUILD_DIR)/eco_$$round ECO_ROUND=$$round \
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$$round.log | $(call show,eco); then \
+	    [ $$round -gt 1 ] || exit 1; \
+	    echo "eco: round $$round failed, the final layout is chosen from the rounds measured"; \
+	    status=failed; break; \
+	  fi; \
 	  if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/9_eco_$$round.log; then \
 	    echo "$(LOGS)/9_eco_$$round.log: a constraint matches nothing"; exit 1; fi; \
 	  input=$(BUILD_DIR)/eco_$$round; \

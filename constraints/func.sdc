@@ -43,13 +43,18 @@ set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 10.0 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 
-# South resets, test controls and interrupt
-set south_inputs [get_ports {rst_n presetn scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# South reset of the clk domain, test controls and interrupt
+set south_inputs [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set south_outputs [get_ports {irq scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$clk_outside -max 3.0 $south_inputs
 set_input_delay {*}$clk_outside -min 0.0 $south_inputs
 set_output_delay {*}$clk_outside -max 3.0 $south_outputs
 set_output_delay {*}$clk_outside -min 0.0 $south_outputs
+
+# presetn releases the pclk reset synchronizer, so it is timed against pclk,
+# which keeps its removal check at that synchronizer
+set_input_delay {*}$pclk_outside -max 3.0 [get_ports presetn]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports presetn]
 
 # Scan chain 7 holds the pclk registers, so its ports are timed against pclk
 set_input_delay {*}$pclk_outside -max 3.0 [get_ports {scan_in[7]}]

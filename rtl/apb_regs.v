@@ -62,8 +62,14 @@ module apb_regs (
 
   // Delivery state
   reg  [38:0] dirty;
+  reg  [5:0]  scan;
+  reg  [37:0] ahead;
+  reg         clear_ahead;
   reg         start_pending;
   reg         set_active;
+  reg         set_landing;
+  reg         set_applied;
+  reg         watching;
   reg         fresh;
 
   // Status seen from the clk domain
@@ -182,14 +188,26 @@ module apb_regs (
     end
   endgenerate
 
-  // Pick the lowest marked word
+  // Pick the next marked word
+  // Words 0 to 37 are taken in passes of rising index: the lowest marked word at or above scan,
+  // else the lowest marked word, which starts the next pass. A word marked again after it was
+  // sent waits for the next pass, so no word waits for more than one pass of the others.
+  // IRQ_ENABLE waits while the clear marked before its latest write is unsent, and CONTROL
+  // waits until every word marked before its latest write has been sent and then goes first.
+  wire [37:0] eligible  = dirty[37:0] & ~{clear_ahead, 37'd0};
+  wire [37:0] at_scan   = eligible & ({38{1'b1}} << scan);
+  wire [37:0] candidate = (at_scan != 38'd0) ? at_scan : eligible;
+  wire        control_ready = dirty[CONTROL] & (ahead == 38'd0);
+
   integer k;
 
   always @* begin
-    send_index = 6'd0;
-    for (k = 38; k >= 0; k = k - 1) begin
-      if (dirty[k]) begin
-        send_index = k[5:0];
+    send_index = CONTROL;
+    if (!control_ready) begin
+      for (k = 37; k >= 0; k = k - 1) begin
+        if (candidate[k]) begin
+          send_index = k[5:0];
+        end
       end
     end
   end
@@ -208,21 +226,23 @@ module apb_regs (
     endcase
   end
 
-  wire [38:0] remaining = dirty & (dirty - 39'd1);
-
+  // A full set ends with CONTROL, which waits for every other word of the set
   assign send_pending = (dirty != 39'd0);
   assign send_data    = send_index[5] ? scalar_data : window[16 * send_index[4:0] +: 16];
   assign send_start   = start_pending;
-  assign send_end     = set_active & (remaining == 39'd0);
+  assign send_end     = set_active & (send_index == CONTROL);
 
-  // Trust a captured word only while nothing is marked or in transfer
+  // Trust a captured word for framing_error and ingest_idle only while nothing is marked or in
+  // transfer
   // The mark of a write shows in the cycle after its access phase, while fresh still holds the
   // state from before the write, so quiet is checked again in the capture cycle.
   wire quiet   = ~send_pending & ~sender_busy;
   wire trusted = status_capture & fresh & quiet;
 
   // Resend the whole set when the clk domain has lost it
-  wire resend = trusted & ~status_settings_valid;
+  // Only a status word loaded after the last set was applied can show the loss, whatever else
+  // is marked or in transfer.
+  wire resend = status_capture & watching & ~status_settings_valid;
 
   reg [38:0] sent;
 
@@ -231,22 +251,73 @@ module apb_regs (
     sent[send_index] = send_taken;
   end
 
+  wire [38:0] marked = (dirty & ~sent) | written;
+
   always @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       dirty         <= {39{1'b1}};
+      scan          <= 6'd0;
+      ahead         <= {38{1'b1}};
+      clear_ahead   <= 1'b1;
       start_pending <= 1'b1;
       set_active    <= 1'b1;
     end else if (resend) begin
       dirty         <= {39{1'b1}};
+      scan          <= 6'd0;
+      ahead         <= {38{1'b1}};
+      clear_ahead   <= 1'b1;
       start_pending <= 1'b1;
       set_active    <= 1'b1;
     end else begin
-      dirty <= (dirty & ~sent) | written;
+      dirty <= marked;
+      if (send_taken & (send_index != CONTROL)) begin
+        scan <= send_index + 6'd1;
+      end
+      if (write_control) begin
+        ahead <= marked[37:0];
+      end else begin
+        ahead <= ahead & ~sent[37:0];
+      end
+      if (write_irq) begin
+        clear_ahead <= marked[CLEAR];
+      end else if (sent[CLEAR]) begin
+        clear_ahead <= 1'b0;
+      end
       if (send_taken) begin
         start_pending <= 1'b0;
       end
       if (send_taken & send_end) begin
         set_active <= 1'b0;
+      end
+    end
+  end
+
+  // Follow the last word of a set until a status word shows its effect
+  // set_landing holds from the take of the last word until its handshake is complete, when the
+  // clk domain has applied it. set_applied then waits for a status acknowledge to fall, and every
+  // status word captured after that was loaded after the set was applied.
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      set_landing <= 1'b0;
+      set_applied <= 1'b0;
+      watching    <= 1'b0;
+    end else if (resend) begin
+      set_landing <= 1'b0;
+      set_applied <= 1'b0;
+      watching    <= 1'b0;
+    end else begin
+      if (send_taken & send_end) begin
+        set_landing <= 1'b1;
+      end else if (set_landing & ~sender_busy) begin
+        set_landing <= 1'b0;
+      end
+      if (set_landing & ~sender_busy) begin
+        set_applied <= 1'b1;
+      end else if (status_released) begin
+        set_applied <= 1'b0;
+      end
+      if (set_applied & status_released) begin
+        watching <= 1'b1;
       end
     end
   end
@@ -275,7 +346,7 @@ module apb_regs (
         gate_count  <= status_gate_count;
         error_count <= status_error_count;
       end
-      if (trusted) begin
+      if (status_capture & watching) begin
         settings_valid <= status_settings_valid;
       end
       if (write_status) begin

@@ -29,21 +29,28 @@ module settings_sender (
     .data_out (acknowledge_sync)
   );
 
-  assign send_taken = send_pending & ~request & ~acknowledge_sync;
+  reg running;
+
+  assign send_taken = running & send_pending & ~request & ~acknowledge_sync;
   assign busy       = request | acknowledge_sync;
 
   // Run the four-phase request
+  // running is 0 in reset and in the first cycle after it, so the held word never loads while
+  // presetn holds the request and the synchronized acknowledge at 0.
   always @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
+      running <= 1'b0;
       request <= 1'b0;
     end else begin
+      running <= 1'b1;
       request <= request ? ~acknowledge_sync : send_taken;
     end
   end
 
   // Load the held word
   // These flops have no reset, so that presetn cannot change a word that the clk side may be
-  // reading. They load only while request and acknowledge are both low.
+  // reading. They load only out of reset while request and acknowledge are both low, and the
+  // minimum length of presetn lets the clk side see the request low before the release.
   always @(posedge pclk) begin
     if (send_taken) begin
       word_index <= send_index;

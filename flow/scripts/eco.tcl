@@ -174,30 +174,44 @@ proc balance_routed_clock {clock} {
   }
 }
 
-# Give each net that the incremental global route left without guides (a
-# pad and its node abut, so that both pins share one routing cell) guides
-# on the lower layers over its pins, and return how many nets had none. In
-# the first release build of this tree, 278 such pad nets stayed unrouted.
+# Give guides on the lower layers to each two-pin net that the incremental
+# global route left without guides because both of its pins lie in one
+# routing cell (a pad buffer abutting its node), and return how many it
+# guided. In the first release build of this tree, 278 such pad nets stayed
+# unrouted. Any other net without wire or guides is listed and left alone:
+# a box of guides over distant pins is no route that the resizer of a later
+# round can read (RSZ-0074 in signoff-9's narrow revision).
 proc guide_local_nets {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set cell_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set cell_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
   set margin [expr {3 * [$block getDefUnits]}]
   set count 0
+  set others {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} {
       continue
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getBBox]
-    }
-    if {[llength $pins] + [llength [$net getBTerms]] < 2 || [llength [$net getBTerms]]} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    set x0 [tcl::mathfunc::min {*}[lmap box $pins {$box xMin}]]
-    set y0 [tcl::mathfunc::min {*}[lmap box $pins {$box yMin}]]
-    set x1 [tcl::mathfunc::max {*}[lmap box $pins {$box xMax}]]
-    set y1 [tcl::mathfunc::max {*}[lmap box $pins {$box yMax}]]
+    if {[llength $iterms] != 2 || [llength [$net getBTerms]]} {
+      lappend others [$net getName]
+      continue
+    }
+    set boxes [lmap iterm $iterms {$iterm getBBox}]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    if {$x1 - $x0 > $cell_x || $y1 - $y0 > $cell_y} {
+      lappend others [$net getName]
+      continue
+    }
     set box [odb::Rect]
     $box init [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
     foreach name {Metal1 Metal2 Metal3} {
@@ -205,6 +219,9 @@ proc guide_local_nets {} {
       odb::dbGuide_create $net $layer $layer $box 0
     }
     incr count
+  }
+  if {[llength $others]} {
+    puts "eco: [llength $others] other nets have no guides and are left alone: [lrange $others 0 9]"
   }
   return $count
 }
@@ -475,7 +492,7 @@ if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical ==
   }
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
-  puts "eco: [guide_local_nets] nets within one routing cell given guides"
+  puts "eco: [guide_local_nets] two-pin nets within one routing cell given guides"
   set_routing_layers -signal Metal1-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
   detailed_route -output_drc $reports/eco_${round}_drc.rpt -verbose 1
 

@@ -11,7 +11,9 @@ setup miss, then the fewest electrical violations; the last round's output
 when that round repaired and was never measured is taken only when no
 measured layout meets setup and hold. In signoff-6 the rounds measured
 -0.090 ns after round 1 and -0.171 ns after round 2, and the loop kept the
-second.
+second. When round N failed (status failed), the choice is the best of the
+layouts that the figures files of rounds 2 to N measured, with eco_{N-1}
+taken as above when round N did not measure it.
 
 Usage: eco_best.py BUILD_DIR LAST_ROUND LAST_STATUS
 Prints the stem of the chosen layout (eco_N). Fails on a missing or
@@ -36,12 +38,15 @@ def main():
     if len(sys.argv) != 4:
         raise SystemExit(__doc__)
     build, last, status = sys.argv[1], int(sys.argv[2]), sys.argv[3]
-    if last < 1 or status not in ("repaired", "stalled", "clean"):
+    if last < 1 or status not in ("repaired", "stalled", "clean", "failed"):
         raise SystemExit(f"eco_best: round {last} with status {status} is not understood")
     reports = os.path.join(build, "reports")
     measured = {}
     for round_ in range(2, last + 1):
-        measured[f"eco_{round_ - 1}"] = read_figures(os.path.join(reports, f"eco_{round_}_figures.txt"))
+        path = os.path.join(reports, f"eco_{round_}_figures.txt")
+        if status == "failed" and round_ == last and not os.path.exists(path):
+            continue
+        measured[f"eco_{round_ - 1}"] = read_figures(path)
     if status in ("stalled", "clean"):
         measured[f"eco_{last}"] = read_figures(os.path.join(reports, f"eco_{last}_figures.txt"))
 
@@ -49,10 +54,18 @@ def main():
         setup, hold, electrical = figures
         return (hold < 0.0, min(setup, 0.0) * -1.0, electrical)
 
+    # The newest output that no round measured: that of the last round when
+    # it repaired, that of the round before a failed round when the failed
+    # round did not measure it
+    unmeasured = None
     if status == "repaired":
+        unmeasured = f"eco_{last}"
+    elif status == "failed" and last > 1 and f"eco_{last - 1}" not in measured:
+        unmeasured = f"eco_{last - 1}"
+    if unmeasured:
         met = [stem for stem, figures in measured.items() if figures[0] >= 0.0 and figures[1] >= 0.0]
         if not met:
-            print(f"eco_{last}")
+            print(unmeasured)
             return
     if not measured:
         raise SystemExit("eco_best: no ECO layout was measured")
