@@ -203,11 +203,9 @@ module apb_regs (
 
   always @* begin
     send_index = CONTROL;
-    if (!control_ready) begin
-      for (k = 37; k >= 0; k = k - 1) begin
-        if (candidate[k]) begin
-          send_index = k[5:0];
-        end
+    for (k = 37; k >= 0; k = k - 1) begin
+      if (candidate[k] & ~control_ready) begin
+        send_index = k[5:0];
       end
     end
   end
