@@ -354,7 +354,7 @@ test: ci
 ci: ci-function ci-flow ci-early
 	@echo "ci: 3 passed, 0 failed"
 
-ci-function: unit-fft unit-fft-selftest
+ci-function: unit-fft unit-fft-selftest unit-handshake unit-handshake-selftest
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
 
 # FFT engine unit testbench, which holds the last stage as the top level never does
@@ -403,6 +403,46 @@ unit-fft-selftest:
 	$(call unit_fft_damaged,bank_registers)
 	$(call unit_fft_damaged,datapath_clock)
 	@echo "selftest: unit-fft fails on every engine copy that ignores the hold"
+
+# Handshake unit testbench, which watches both held words from inside the top level while resets
+# meet their requests
+UNIT_SETTINGS_SENDER ?= rtl/settings_sender.v
+UNIT_STATUS_SENDER ?= rtl/status_sender.v
+UNIT_HANDSHAKE_OUT ?= $(UNIT_DIR)/handshake
+UNIT_HANDSHAKE_FILES = tb/handshake_tb.sv \
+  $(filter-out rtl/settings_sender.v rtl/status_sender.v,$(RTL_FILES)) $(UNIT_SETTINGS_SENDER) $(UNIT_STATUS_SENDER) \
+  $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+.PHONY: unit-handshake unit-handshake-selftest
+
+unit-handshake:
+	@mkdir -p $(UNIT_HANDSHAKE_OUT)
+	iverilog -g2012 -DFUNCTIONAL -s handshake_tb -o $(UNIT_HANDSHAKE_OUT)/handshake_tb.vvp $(UNIT_HANDSHAKE_FILES) \
+	  > $(UNIT_HANDSHAKE_OUT)/compile.log 2>&1 || { cat $(UNIT_HANDSHAKE_OUT)/compile.log; exit 1; }
+	timeout 120 vvp -n $(UNIT_HANDSHAKE_OUT)/handshake_tb.vvp | tee $(UNIT_HANDSHAKE_OUT)/handshake_tb.log
+	tail -n 1 $(UNIT_HANDSHAKE_OUT)/handshake_tb.log | grep -qx 'UNIT PASS'
+
+# Sender copies that load their held word in reset again
+unit_handshake_settings := s/assign send_taken = running & /assign send_taken = /
+unit_handshake_status := s/wire load = running & /wire load = /
+
+# Run unit-handshake with one damaged sender, which must fail on a changed held word
+define unit_handshake_damaged
+	rm -rf $(UNIT_DIR)/selftest/handshake_$(1)
+	@mkdir -p $(UNIT_DIR)/selftest/handshake_$(1)
+	sed '$(unit_handshake_$(1))' rtl/$(1)_sender.v > $(UNIT_DIR)/selftest/handshake_$(1)/$(1)_sender.v
+	! cmp -s rtl/$(1)_sender.v $(UNIT_DIR)/selftest/handshake_$(1)/$(1)_sender.v
+	! $(MAKE) --no-print-directory unit-handshake UNIT_$(2)_SENDER=$(UNIT_DIR)/selftest/handshake_$(1)/$(1)_sender.v \
+	  UNIT_HANDSHAKE_OUT=$(UNIT_DIR)/selftest/handshake_$(1) > $(UNIT_DIR)/selftest/handshake_$(1)/make.log 2>&1
+	grep -m 1 '^UNIT FAIL at .*: $(1) word changed' $(UNIT_DIR)/selftest/handshake_$(1)/handshake_tb.log
+endef
+
+unit-handshake-selftest:
+	$(call unit_handshake_damaged,settings,SETTINGS)
+	$(call unit_handshake_damaged,status,STATUS)
+	@echo "selftest: unit-handshake fails on each sender that loads its held word in reset"
 
 ci-early: $(BUILD_DIR)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early

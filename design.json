@@ -80,7 +80,8 @@
       "+test=reset_pclk",
       "+test=reset_both",
       "+test=wrap",
-      "+test=window"
+      "+test=window",
+      "+test=traffic +cases=wrap"
     ]
   },
   "spec": "doc/specification.rst",

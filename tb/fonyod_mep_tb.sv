@@ -22,6 +22,12 @@ module fonyod_mep_tb;
   localparam real STATUS_AGE_NS = 500.0;
   localparam real RST_N_MIN_NS = 80.0;
   localparam real PRESETN_MIN_NS = 80.0;
+  localparam real QUEUED_DELIVERY_NS = 100.0 + 38 * 220.0;
+  localparam real READY_AFTER_QUIET_RST_N_NS = 10000.0;
+
+  // Allow two clk cycles after a settings word, because dwell_ready and irq are flops behind the
+  // clk domain's settings registers
+  localparam int FOLLOW_CYCLES = 2;
 
   // Register map
   localparam logic [11:0] REG_CONTROL = 12'h000;
@@ -107,6 +113,7 @@ module fonyod_mep_tb;
 
   // Run options
   string test_name;
+  string case_name;
   string case_path;
   real clk_period;
   real pclk_period;
@@ -210,7 +217,9 @@ module fonyod_mep_tb;
 
   task automatic load_cases();
     int offset;
-    case_path = {"tests/cases/", test_name, ".hex"};
+    if (!$value$plusargs("cases=%s", case_name))
+      case_name = test_name;
+    case_path = {"tests/cases/", case_name, ".hex"};
     for (int index = 0; index < CASE_WORDS; index++)
       case_words[index] = 32'hffffffff;
     $readmemh(case_path, case_words);
@@ -1346,6 +1355,227 @@ module fonyod_mep_tb;
     run_sequence();
   endtask
 
+  // Register traffic
+  localparam real TRAFFIC_NS = 20000.0;
+  localparam real RESET_TRAFFIC_NS = 25000.0;
+  localparam real RESET_PULSE_NS = 100.0;
+  localparam int TRAFFIC_PERIOD = 3;
+  localparam int RESET_ROUNDS = 36;
+  localparam int WATCH_READY = 0;
+  localparam int WATCH_IRQ_LOW = 1;
+
+  bit traffic_stop = 0;
+
+  // Drive one write in two cycles, setup and access, with no idle cycle after it
+  task automatic traffic_write(input logic [11:0] address, input logic [31:0] data);
+    @(posedge pclk);
+    #(pclk_drive_delay);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #(pclk_drive_delay);
+    apb_penable = 1;
+    @(negedge pclk);
+    if (!apb_pready || apb_pslverr)
+      fail($sformatf("write of %h at %h under traffic: pready %0d, pslverr %0d", data, address,
+                     apb_pready, apb_pslverr));
+  endtask
+
+  task automatic traffic_idle(input int count);
+    repeat (count) begin
+      @(posedge pclk);
+      #(pclk_drive_delay);
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+  endtask
+
+  // Write the thresholds of the current set, one write every period pclk cycles (8 to 10 at
+  // random for period 0), until the end time or traffic_stop
+  task automatic drive_traffic(input int period, input bit alternate, input int first_idle, input realtime end_time);
+    logic [31:0] thresholds;
+    bit settle;
+    thresholds = thresholds_of(current_settings);
+    settle = 0;
+    traffic_idle(first_idle);
+    while ($realtime < end_time && !traffic_stop) begin
+      if (settle)
+        traffic_write(REG_SETTLE_THRESHOLD, {16'd0, thresholds[31:16]});
+      else
+        traffic_write(REG_SIGNAL_THRESHOLD, {16'd0, thresholds[15:0]});
+      settle = alternate && !settle;
+      traffic_idle(period > 0 ? period - 2 : $urandom_range(6, 8));
+    end
+  endtask
+
+  // Wait in the middle of clk cycles until dwell_ready is 1 or irq is 0, or until the end time
+  task automatic watch(input int kind, input realtime end_time, output realtime seen);
+    seen = -1.0;
+    while ($realtime < end_time) begin
+      @(negedge clk);
+      if (kind == WATCH_READY ? dwell_ready === 1'b1 : irq === 1'b0) begin
+        seen = $realtime;
+        return;
+      end
+    end
+  endtask
+
+  // Write lead and key back to back, after lead_ns of threshold traffic and under 20 us more, and
+  // check that key takes effect within the bound for 38 queued words
+  task automatic traffic_round(input string label, input real lead_ns, input logic [11:0] lead_address,
+                               input logic [31:0] lead_data, input logic [11:0] key_address,
+                               input logic [31:0] key_data, input int kind);
+    realtime written;
+    realtime seen;
+    real limit;
+    string effect;
+    effect = kind == WATCH_READY ? "dwell_ready rose" : "irq fell";
+    if (kind == WATCH_READY ? dwell_ready !== 1'b0 : irq !== 1'b1) begin
+      fail($sformatf("%s: %s before the write", label, effect));
+      return;
+    end
+    traffic_stop = 0;
+    if (lead_ns > 0.0)
+      drive_traffic(TRAFFIC_PERIOD, 1, 1, $realtime + lead_ns);
+    traffic_write(lead_address, lead_data);
+    traffic_write(key_address, key_data);
+    @(posedge pclk);
+    written = $realtime;
+    #(pclk_drive_delay);
+    apb_psel = 0;
+    apb_penable = 0;
+    fork
+      drive_traffic(TRAFFIC_PERIOD, 1, 0, written + TRAFFIC_NS);
+      watch(kind, written + TRAFFIC_NS, seen);
+    join
+    limit = QUEUED_DELIVERY_NS + FOLLOW_CYCLES * clk_period;
+    if (seen < 0.0)
+      fail($sformatf("%s: %s not within %.0f ns of the write under register traffic, bound %.0f ns",
+                     label, effect, TRAFFIC_NS, limit));
+    else if (seen - written > limit)
+      fail($sformatf("%s: %s %.0f ns after the write under register traffic, bound %.0f ns",
+                     label, effect, seen - written, limit));
+    else
+      note($sformatf("%s: %s %.0f ns after the write under register traffic", label, effect, seen - written));
+  endtask
+
+  // Pulse rst_n with the stream enabled at a gate boundary and nothing queued, then write
+  // SIGNAL_THRESHOLD every period pclk cycles from first_idle cycles after the release
+  task automatic reset_round(input int round, input int period, input int first_idle);
+    realtime released;
+    realtime seen;
+    real limit;
+    string label;
+    label = $sformatf("rst_n round %0d, SIGNAL_THRESHOLD every %s pclk cycles from cycle %0d", round,
+                      period > 0 ? $sformatf("%0d", period) : "8 to 10", first_idle);
+    wait_outputs();
+    wait_ns(WORD_DELIVERY_NS);
+    random_phase();
+    #(pclk_period * (round % 4) / 4.0);
+    rst_n = 0;
+    clk_domain_reset_state();
+    #(RESET_PULSE_NS);
+    rst_n = 1;
+    released = $realtime;
+    send_lead_in(1);
+    traffic_stop = 0;
+    fork
+      drive_traffic(period, 0, first_idle, released + RESET_TRAFFIC_NS);
+      begin
+        watch(WATCH_READY, released + RESET_TRAFFIC_NS, seen);
+        traffic_stop = 1;
+      end
+    join
+    traffic_idle(1);
+    limit = READY_AFTER_QUIET_RST_N_NS + FOLLOW_CYCLES * clk_period;
+    if (seen < 0.0)
+      fail($sformatf("%s: dwell_ready still 0 %.0f ns after the release, bound %.0f ns", label,
+                     RESET_TRAFFIC_NS, limit));
+    else if (seen - released > limit)
+      fail($sformatf("%s: dwell_ready rose %.0f ns after the release, bound %.0f ns", label,
+                     seen - released, limit));
+    else
+      note($sformatf("%s: dwell_ready rose %.0f ns after the release", label, seen - released));
+    wait_stream_idle();
+  endtask
+
+  task automatic run_traffic();
+    int first_gate;
+    int short_gate;
+    int notch_set;
+    int notch_gate;
+    int periods [6] = '{8, 9, 10, 11, 12, 0};
+    int first_idles [6] = '{0, 0, 1, 2, 4, 6};
+
+    // Find a complete gate, a short gate, and a set that differs from the first in NOTCH alone
+    first_gate = gate_with_settings(0, gate_total - 1);
+    short_gate = -1;
+    for (int gate = 0; gate < gate_total; gate++)
+      if (length_of(gate) < 64 && last_index_of(gate) == length_of(gate) - 1 && short_gate < 0)
+        short_gate = gate;
+    notch_set = -1;
+    for (int index = 1; index < settings_count; index++)
+      if (same_window(index, 0) && differing(index, 0) == 4'b0001 && notch_set < 0)
+        notch_set = index;
+    notch_gate = notch_set < 0 ? -1 : gate_with_settings(notch_set, 0);
+    if (first_gate < 0 || short_gate < 0 || notch_gate < 0) begin
+      fail($sformatf("%s lacks a gate the traffic run needs: complete %0d, short %0d, NOTCH only %0d",
+                     case_path, first_gate, short_gate, notch_gate));
+      return;
+    end
+
+    note("CONTROL = 1 with a gate on offer, under register traffic");
+    send_lead_in(1);
+    lead_in_due = 0;
+    send(first_gate);
+    clk_cycles(8);
+    traffic_round("CONTROL = 1", 0.0, REG_SIGNAL_THRESHOLD, {16'd0, thresholds_of(current_settings)[15:0]},
+                  REG_CONTROL, 1, WATCH_READY);
+    stream_enabled = 1;
+    wait_outputs();
+
+    note("IRQ_ENABLE = 0 after a framing error, under register traffic");
+    send(short_gate);
+    wait_stream_idle();
+    clk_cycles(IRQ_DELAY + 2);
+    irq_enabled = 0;
+    irq_free_until = cycle + cycles_of(2 * TRAFFIC_NS);
+    traffic_round("IRQ_ENABLE = 0", 0.0, REG_SIGNAL_THRESHOLD, {16'd0, thresholds_of(current_settings)[15:0]},
+                  REG_IRQ_ENABLE, 0, WATCH_IRQ_LOW);
+    irq_free_until = cycle + cycles_of(WORD_DELIVERY_NS) + 2;
+
+    note("STATUS clear after IRQ_ENABLE = 1, under register traffic");
+    set_irq_enable(1);
+    wait_ns(WORD_DELIVERY_NS + 2 * pclk_period);
+    sticky = 0;
+    irq_free_until = cycle + cycles_of(2 * TRAFFIC_NS);
+    traffic_round("STATUS clear", 0.0, REG_SIGNAL_THRESHOLD, {16'd0, thresholds_of(current_settings)[15:0]},
+                  REG_STATUS, 1, WATCH_IRQ_LOW);
+    irq_free_until = cycle + cycles_of(WORD_DELIVERY_NS) + 2;
+
+    // The gate on offer must take the NOTCH written before CONTROL
+    note("NOTCH written right before CONTROL = 1, both behind register traffic");
+    set_enable(0);
+    wait_idle();
+    send(notch_gate);
+    clk_cycles(8);
+    traffic_round("NOTCH then CONTROL = 1", 2000.0, REG_NOTCH, {29'd0, limits_of(notch_set)[2:0]},
+                  REG_CONTROL, 1, WATCH_READY);
+    current_settings = notch_set;
+    stream_enabled = 1;
+    wait_outputs();
+
+    note("rst_n with SIGNAL_THRESHOLD written every 8 to 12 pclk cycles from its release");
+    for (int round = 0; round < RESET_ROUNDS; round++)
+      reset_round(round, periods[round % 6], first_idles[round / 6]);
+    send(gate_with_settings(current_settings, 0));
+    wait_outputs();
+    check_counts();
+  endtask
+
   // Traffic with resets at random points
   task automatic traffic_with_resets(input int kind, input int count);
     load_settings(1);
@@ -1443,6 +1673,7 @@ module fonyod_mep_tb;
       "reset_clk": run_reset_clk();
       "reset_pclk": run_reset_pclk();
       "reset_both": run_reset_both();
+      "traffic": run_traffic();
       default: run_sequence();
     endcase
     $display("FIGURE max_latency_cycles %0d", max_latency);
