@@ -142,6 +142,27 @@ proc drive_loads {prefix loads} {
   return $drivers
 }
 
+# Move a tree buffer given as {pin cap x y} halfway towards a point, and
+# return it with its new centre
+proc move_toward {driver x y} {
+  lassign $driver pin cap old_x old_y
+  set inst [$pin getInst]
+  lassign [tree_point [expr {($old_x + $x) / 2}] [expr {($old_y + $y) / 2}]] new_x new_y
+
+  # Size it again for its longer wire
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [input_cap [[[$iterm getInst] getMaster] getName]] {*}[inst_centre [$iterm getInst]]]
+    }
+  }
+  set cell [tree_cell [tree_load $new_x $new_y $loads]]
+  set master [[ord::get_db] findMaster $cell]
+  $inst swapMaster $master
+  $inst setLocation [expr {$new_x - [$master getWidth] / 2}] [expr {$new_y - [$master getHeight] / 2}]
+  return [list [$inst findITerm A] [input_cap $cell] {*}[inst_centre $inst]]
+}
+
 # Build a domain's subtree level by level over {iterm x y} sinks and return
 # the inputs of its top buffers as {pin cap x y}. The sinks are split
 # top-down into groups that the level below holds, so that every register of
@@ -272,10 +293,18 @@ proc build_clock_tree {clock levels} {
         break
       }
       set fewer [drive_loads clock_tree_${name}_split_$split $tops]
-      incr split
-      if {[llength $fewer] == [llength $tops] && [llength $tops] <= 8} {
-        error "cts: $name top buffers not reduced by a split level"
+      if {[llength $fewer] == [llength $tops]} {
+        if {[llength $tops] > 8} {
+          error "cts: $name has [llength $tops] top buffers that no split level reduces"
+        }
+
+        # Move the new buffers halfway to the root's point when no two tops
+        # share a buffer within the budget, so that they shorten the root's
+        # wires instead of only adding a level beside each top
+        set fewer [lmap driver $fewer {move_toward $driver $tops_x $tops_y}]
+        puts "cts: $name split level $split of [llength $fewer] buffers halfway to the root"
       }
+      incr split
       set tops $fewer
     }
     if {$split} {
