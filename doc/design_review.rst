@@ -130,9 +130,12 @@ testbench's runs (``+test=NAME``).
    * - S5
      - An asynchronous reset of one domain changes held data while the other domain captures it
      - serious
-     - held data registers have no reset and load only while request and acknowledge are both
-       low; only the handshake control flops are reset
-     - ``reset_pclk``, ``reset_clk``; crossings check of the sign-off tool
+     - held data registers have no reset and load only out of their domain's reset, from the
+       second cycle after the release, while request and acknowledge are both low; the minimum
+       reset length lets the other side see the request low first
+     - ``reset_pclk``, ``reset_clk``; ``make unit-handshake``, which sweeps each reset after a
+       request rises and fails on a held word that changes while the receiver waits on it;
+       crossings check of the sign-off tool
    * - C1
      - No test raises ``power_hold``: a copy that clocks the power unit's new input register on
        ``clk`` instead of its gated clock passes all 11 testbench runs, and fails from gate 0 in a

@@ -374,4 +374,6 @@ The west stream port has 2.6 ns inside the block, because the stream crosses the
 corner-turn controller and its protocol allows no retiming stage. Place the block so that the
 corner-turn controller's flops drive ``dwell_*`` through no more delay than 4.9 ns, and capture
 ``dwell_ready`` within the same budget. The moment port gives you 3.4 ns outside the block in
-each direction, and the APB port 10 ns against ``pclk``.
+each direction, and the APB port 10 ns against ``pclk``. The resets have 3.0 ns outside the
+block, ``rst_n`` against ``clk`` and ``presetn`` against ``pclk``, whose reset synchronizer it
+releases.

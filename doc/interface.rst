@@ -215,7 +215,9 @@ the FFT. It takes every offered sample at the full rate except in these cases, w
      - 0 until the load is complete
    * - the next sample may be the 64th of a gate, and the gate cannot be admitted
      - 0 until the gate can be admitted
-   * - one sample was taken into the skid entry at a gate boundary
+   * - one sample was taken into the skid entry at a gate boundary (a first sample that arrived
+       while new gates could not start: right after a gate's 64th sample, after an early
+       ``dwell_last``, or in the cycle in which the permission to start fell)
      - 0 until that sample has left the skid entry
 
 Clearing ``CONTROL.enable`` does not cut a gate. A gate that has started is completed, and the
@@ -257,11 +259,13 @@ gate. If you start a stream on a gate boundary after ``rst_n``, send one sample 
 Settings snapshot
 -----------------
 
-Each gate takes the settings in force in the ``clk`` domain when its first sample is taken
-(notch half-width, thresholds, iteration cap and window), so a change applies to whole gates.
-To change settings at a known gate, clear ``CONTROL.enable``, wait until ``STATUS.ingest_idle``
-reads 1, write the new settings and then set ``CONTROL.enable``. Every gate whose first sample
-transfers after that uses the new settings.
+Each gate takes the settings in force in the ``clk`` domain when the ingest starts it (notch
+half-width, thresholds, iteration cap and window), so a change applies to whole gates. The
+ingest starts a gate when its first sample transfers or, where that sample waited in the skid
+entry, when it leaves the entry. To change settings at a known gate, clear ``CONTROL.enable``,
+wait until ``STATUS.ingest_idle`` reads 1, write the new settings and then set
+``CONTROL.enable``. Every gate that the ingest had not started when ingest_idle read 1 uses the
+new settings.
 
 Moment output
 =============
@@ -331,8 +335,9 @@ listed read as 0 and are ignored on write.
      - [1] ingest_idle
      - RO
      - 0
-     - the ``clk`` domain has reported the ingest disabled with no gate in progress, in a status
-       transfer that started after the last CONTROL write
+     - the ``clk`` domain has reported the ingest disabled with no gate in progress (a first
+       sample waiting in the skid entry does not count), in a status transfer that started after
+       the last CONTROL write
    * -
      -
      - [2] settings_valid
@@ -390,8 +395,13 @@ listed read as 0 and are ignored on write.
 
 A read returns the register's current value in the ``pclk`` domain. GATE_COUNT and ERROR_COUNT
 show the ``clk`` domain's counts as of the last status transfer, which is at most 0.5 us old.
-The STATUS bits are taken only from a status transfer that started after every earlier register
-write had reached the ``clk`` domain, so while writes are being delivered they keep their values.
+While either reset is asserted, and until the first status transfer after it, the counts can be
+older by the length of the reset. STATUS.framing_error and STATUS.ingest_idle are taken only from
+a status transfer that started after every earlier register write had reached the ``clk``
+domain, so while writes are being delivered they keep their values. STATUS.settings_valid is
+taken from every status transfer that started after the last full set was applied in the ``clk``
+domain, whatever writes are queued. It reads 0 from the first such transfer that shows the set
+lost until the first transfer that started after the set, sent again, was applied.
 
 Refused accesses
 ----------------
@@ -426,11 +436,15 @@ Delivery to the clk domain
 
 The register file keeps a full copy of every RW register. An APB write completes at once in
 that copy and marks the register for delivery. The marked registers are sent one 16-bit word at
-a time through a handshake to the ``clk`` domain, in this order: WINDOW[0] to WINDOW[31], NOTCH,
-SIGNAL_THRESHOLD, SETTLE_THRESHOLD, ITERATION_CAP, the STATUS clear, IRQ_ENABLE, CONTROL. A
-register written again before it is sent is sent once, with its latest value. Because CONTROL
-goes last, every write made before a CONTROL write is in force in the ``clk`` domain no later
-than that CONTROL write.
+a time through a handshake to the ``clk`` domain. The words other than CONTROL are sent in
+passes, each in this order: WINDOW[0] to WINDOW[31], NOTCH, SIGNAL_THRESHOLD, SETTLE_THRESHOLD,
+ITERATION_CAP, the STATUS clear, IRQ_ENABLE. A register written again before it is sent is sent
+once, with its latest value. One written again after it was sent waits for the next pass, so no
+register waits for more than one pass of the others. CONTROL is sent as soon as every register
+marked before its latest write has been sent, and IRQ_ENABLE waits for a STATUS clear written
+before it. Every write made before a CONTROL write is therefore in force in the ``clk`` domain
+no later than that CONTROL write, and a clear written before an IRQ_ENABLE write is in force no
+later than that IRQ_ENABLE write. A full set ends with CONTROL.
 
 .. list-table::
    :header-rows: 1
@@ -443,10 +457,15 @@ than that CONTROL write.
      - at most 0.1 us
    * - each further queued word
      - at most 0.22 us
-   * - a full set (32 coefficients, five registers and the clear)
+   * - a full set (32 coefficients, six registers and the clear), counted from the gate boundary
+       when a gate is in progress
      - at most 9 us
    * - status, from the ``clk`` domain to the STATUS and count registers
      - at most 0.5 us
+
+Any word is therefore in force in the ``clk`` domain at most 0.1 + 38 x 0.22 us (8.46 us) after
+its write, whatever else is written. For CONTROL and IRQ_ENABLE this is counted from their latest
+write.
 
 A window coefficient is loaded only at a gate boundary, and new gates are held off while it
 loads. A full set sent after a reset holds off new gates from its first word to its last.
@@ -491,7 +510,7 @@ Where requests meet
    * - CONTROL.enable cleared in the middle of a gate
      - the gate completes and the stream stops at its boundary
    * - a settings change while gates are running
-     - applies from the first gate whose first sample is taken after the word arrives
+     - applies from the first gate that the ingest starts after the word arrives
    * - STATUS read in the cycle after a STATUS clear
      - framing_error reads 0 until a status transfer that started after the clear reached the
        ``clk`` domain reports an error, which is one that the ``clk`` domain saw in the cycle of
@@ -551,11 +570,13 @@ What each reset does on its own:
    * - ``presetn`` alone
      - Returns every register to its reset value, holds ``apb_pready`` at 0, and sends the
        whole default set with a STATUS clear to the ``clk`` domain. A gate in progress is
-       completed with the settings it took, and no new gate starts until the set is complete.
-       The default set clears CONTROL.enable, so the stream then stays stopped. Gates admitted
-       before continue to ``mom_valid``. STATUS, GATE_COUNT and ERROR_COUNT read 0 until the
-       first status transfer after the set, and the counts then show the ``clk`` domain's
-       values, which count from the last ``rst_n``.
+       completed with the settings it took. Gates that start before the default set's first
+       word arrives use the settings that the ``clk`` domain holds, and no new gate starts from
+       its first word to its last. The default set clears CONTROL.enable, so the stream then
+       stays stopped. Gates admitted before continue to ``mom_valid``. STATUS reads 0 until the
+       first status transfer after the set, and GATE_COUNT and ERROR_COUNT show the ``clk``
+       domain's counts from the first status transfer after the reset. The counts run from the
+       last ``rst_n``.
    * - both
      - As ``rst_n`` alone, with the register file at its defaults, so the stream stays stopped
        until you set CONTROL.enable.
@@ -568,10 +589,12 @@ First access after each reset:
   refused until STATUS.ingest_idle reads 1, which takes at most 10 us once the stream is at a
   gate boundary.
 * After ``rst_n``, ``dwell_ready`` is 0 until the set has been sent again. That takes at most
-  10 us, or 20 us when a full set was already on its way. ``mom_valid`` stays 0 until a gate
-  has passed. STATUS.settings_valid reads 0 from the first status transfer after the reset
-  until the set is complete. When writes were still queued at the reset, it falls only after
-  they have been delivered, because STATUS keeps its value while writes are being delivered.
+  10 us, or 20 us when a full set was already on its way, whatever other registers are
+  written. The set ends with CONTROL, so a CONTROL write while it is on its way can delay its
+  end until that write has been delivered. ``mom_valid`` stays 0 until a gate has passed.
+  STATUS.settings_valid reads 0 from the first status transfer after the reset until the first
+  status transfer that started after the set, sent again, was applied, whatever writes are
+  queued.
 
 A simulation that starts from a random state may show a reset's effect on an output only after
 the first clock edge of the reset, where the internal reset was already low at the start.

@@ -45,8 +45,8 @@ by the slowest unit and the latency by their sum.
      - M after the filter's last bin
 
 Every unit runs on ``clk``. The APB register file runs on ``pclk``, and the settings reach the
-``clk`` domain through a handshake. Each gate takes a snapshot of the settings when its first
-sample lands, so a change of settings applies to whole gates.
+``clk`` domain through a handshake. Each gate takes a snapshot of the settings when the ingest
+starts it, so a change of settings applies to whole gates.
 
 The block is bit-exact to the reference model, which follows the unit sections below step for
 step. The model is the Python package in ``model/``, and ``model/gen_cases.py`` writes the test

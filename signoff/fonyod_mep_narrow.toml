@@ -47,12 +47,12 @@ reason = "request and acknowledge levels of the two four-phase handshakes, each 
 [[crossing]]
 scheme = "qualified"
 from = ["settings_data", "settings_index", "settings_start", "settings_end"]
-reason = "held settings word, loaded only while request and acknowledge are low and taken by the clk side on its synchronized request"
+reason = "held settings word, loaded only out of presetn while request and acknowledge are low, so never while the clk side can see its request high, and taken by the clk side on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["status_gate_count", "status_error_count", "status_framing_error", "status_ingest_idle", "status_settings_valid"]
-reason = "held status word, loaded only while request and acknowledge are low and taken by the pclk side on its synchronized request"
+reason = "held status word, loaded only out of rst_n while request and acknowledge are low, so never while the pclk side can see its request high, and taken by the pclk side on its synchronized request"
 
 [[crossing]]
 scheme = "reset"

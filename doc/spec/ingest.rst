@@ -74,12 +74,14 @@ no window load or full settings set is on its way. The decision stage uses this 
 cycle after ``dwell_ready`` does, so a sample that arrives in the cycle in which the permission
 falls is still refused by the decision stage, never by ``dwell_ready`` alone.
 
-A gate boundary cannot always be seen one sample ahead, because a short gate ends at any sample.
-The sample after an early ``dwell_last`` can therefore arrive while new gates may not start. The
-decision stage then parks it in the skid entry, and ``dwell_ready`` is 0 while the entry is
-full. One entry is enough, since the entry only fills in a cycle whose ``dwell_ready`` was
-already 0 and the landing flop is then empty. Parked samples are always first samples of a gate,
-so the 64th sample of a gate never waits in the skid entry.
+A gate boundary cannot always be seen one sample ahead. ``dwell_ready`` looks at the permission
+to start only at c = 0, so a sample offered in the cycle after a gate's 64th sample transferred
+is taken even while new gates may not start. Because a short gate ends at any sample, the sample
+after an early ``dwell_last`` can arrive in the same way, and so can a sample in the cycle in
+which the permission falls. The decision stage then parks such a first sample in the skid entry,
+and ``dwell_ready`` is 0 while the entry is full. One entry is enough, since the entry only fills
+in a cycle whose ``dwell_ready`` was already 0 and the landing flop is then empty. Parked samples
+are always first samples of a gate, so the 64th sample of a gate never waits in the skid entry.
 
 Window arithmetic
 -----------------
@@ -178,7 +180,8 @@ the count is 0 and the permission to start has been withdrawn, so no sample of a
 the table during the load. Every gate therefore uses one window throughout.
 
 Clearing CONTROL.enable also stops the ingest at the next gate boundary. The ingest reports itself
-idle when enable is 0, the count is 0 and the window pipeline is empty. A gate held at its 64th
+idle when enable is 0, the count is 0 and the window pipeline is empty. A first sample waiting in
+the skid entry does not count, because its gate has not started. A gate held at its 64th
 sample for admission keeps the count at 63, so the ingest is not idle while such a gate waits.
 
 Clock gating

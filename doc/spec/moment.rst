@@ -231,7 +231,15 @@ After reset, ``moment_ready`` is 0 for one cycle and then 1.
 Accuracy
 --------
 
-Against floating point on the same spectrum, the velocity is within 0.9 LSB for Gaussian spectra
-of every width from 0.6 to 12 bins, at any mean velocity. The width error is up to about 190 LSB
-(0.003 of the Nyquist velocity) and comes almost entirely from the 16-segment correction of the
-shared logarithm.
+Against floating point with exact cosine and sine on the same integer spectrum, the velocity is
+within 1.2 LSB and the width within 250 LSB (about 0.004 of the Nyquist velocity). The floating
+point reference forms R0 and R1 as above, the velocity from the phase of R1 and the width from
+the ratio of the two. The bounds hold for Gaussian spectra aliased over the 64 bins,
+
+.. math::
+
+   W[k] = \left\lfloor A \sum_r e^{-(k - m + 64 r)^2 / (2 \sigma^2)} + 0.5 \right\rfloor
+
+with any mean m, every width :math:`\sigma` from 0.6 to 12 bins and an amplitude A that puts the
+largest bin anywhere from 1 to :math:`2^{32} - 1`. The width error comes almost entirely from the
+16-segment correction of the shared logarithm.

@@ -50,8 +50,7 @@ Settings handshake
 ------------------
 
 Each APB write that the register file accepts marks its register for delivery. A write of 1 to
-STATUS bit 0 marks a clear. The sender takes the lowest marked word in this order and sends it
-as a 24-bit word:
+STATUS bit 0 marks a clear. Each marked word is sent as a 24-bit word with these indices:
 
 .. list-table::
    :header-rows: 1
@@ -93,14 +92,29 @@ request, uses the held word directly, applies it and raises the acknowledge. The
 drops the request, and the receiver drops the acknowledge when it sees the request low. The held
 word therefore never changes while the receiver can see a high request.
 
+The register file takes words 0 to 37 in passes of rising index. It keeps a scan position just
+above the last word sent and takes the lowest marked word at or above it, or, when there is none,
+the lowest marked word, which starts the next pass. A word written again before it is sent is
+sent once with its latest value, and a word written again after it was sent waits for the next
+pass. No word therefore waits for more than one pass of the others, however often another
+register is written.
+
+Two words also wait for words marked before them. Each CONTROL write records the words 0 to 37
+that are marked at that moment, and CONTROL is sent as soon as all of these have been sent, ahead
+of the scan. IRQ_ENABLE is passed over while a clear marked before its latest write is unsent.
+Every setting written before a CONTROL write is therefore in force before that CONTROL write
+takes effect, and clearing the sticky bit and then enabling the interrupt never raises a stale
+``irq``. Because a CONTROL write waits for at most the 38 other words, each sent at most once
+meanwhile, and any other word for at most 37 words and one CONTROL, every word is delivered
+within the bound for 38 queued words below, counted for CONTROL and IRQ_ENABLE from their latest
+write.
+
 The receiver applies a register word at once. A window word waits until the ingest allows a
 table load, which happens at a gate boundary, and while it waits the ingest starts no new gate.
-Because the order puts CONTROL last, every setting written before a CONTROL write is in force
-before that CONTROL write takes effect. The clear comes before IRQ_ENABLE, so clearing the sticky
-bit and then enabling the interrupt never raises a stale ``irq``.
 
-A full set is every word from 0 to 38. The register file sends it after ``presetn`` (the
-defaults) and whenever the ``clk`` domain reports that it has lost its settings. The receiver
+A full set is every word from 0 to 38, sent in index order from a scan position of 0, and it
+ends with CONTROL. The register file sends it after ``presetn`` (the defaults) and whenever the
+``clk`` domain reports that it has lost its settings. The receiver
 arms on a word with the start flag, holds off new gates while armed, and sets its settings-valid
 flag on a word with the end flag only when it is armed. A set that a reset of either side
 interrupts therefore never counts as complete, and the next full set repairs it.
@@ -117,7 +131,7 @@ The bounds below assume ``clk`` at 7.5 ns and ``pclk`` at 20 ns with any phase b
      - 0.1 us
    * - each queued word (at most 8 ``pclk`` plus 8 ``clk`` cycles)
      - 0.22 us
-   * - full set of 39 words
+   * - full set of 39 words, counted from the gate boundary when a gate is in progress
      - 9 us
    * - sticky framing error to STATUS
      - 0.5 us
@@ -133,14 +147,14 @@ synchronized request and acknowledges. The transfers run back to back, one every
 ``pclk`` cycles.
 
 A status word can be older than a settings word that the register file has already sent. The
-register file therefore takes the framing error, the idle bit and the settings-valid flag only
-from a fresh word. A word is fresh when a status acknowledge fell before its handshake began and
-no settings word has been marked or in transfer from that moment up to and including the cycle
-in which the word is captured. Such a word was loaded after the ``clk`` domain had applied every
-earlier write. The capture cycle must be checked as well, because an APB write marks its word
-only at the end of its access phase, and a stale word captured in the next cycle would otherwise
-set a bit that the write had just cleared. A STATUS clear or a CONTROL write in the capture cycle
-itself wins over the word. The counts are taken from every word.
+register file therefore takes the framing error and the idle bit only from a fresh word. A word is
+fresh when a status acknowledge fell before its handshake began and no settings word has been
+marked or in transfer from that moment up to and including the cycle in which the word is captured.
+Such a word was loaded after the ``clk`` domain had applied every earlier write. The capture cycle
+must be checked as well, because an APB write marks its word only at the end of its access phase,
+and a stale word captured in the next cycle would otherwise set a bit that the write had just
+cleared. A STATUS clear or a CONTROL write in the capture cycle itself wins over the word. The
+counts are taken from every word.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +167,15 @@ itself wins over the word. The counts are taken from every word.
    * - ingest_idle
      - cleared by any CONTROL write, otherwise the value of the last fresh word
    * - settings_valid
-     - the value of the last fresh word
+     - the value of the last word loaded after the last full set was applied, 0 from
+       ``presetn`` until then
 
-A fresh word with settings_valid = 0 makes the register file mark and send its whole set again.
+The settings-valid flag needs no fresh word, because no single write changes it. The register
+file follows the set's last word until its handshake is complete, when the ``clk`` domain has
+applied it, and then waits for a status acknowledge to fall. Every word captured after that was
+loaded after the set was applied. The first such word with settings_valid = 0 makes the register
+file mark and send its whole set again, whatever writes are marked or in transfer. A word loaded
+before the set was complete never starts another set.
 
 Window writes
 -------------
@@ -174,8 +194,10 @@ Each domain's reset pin goes through its own ``reset_sync``, which asserts the i
 once and releases it on the second rising edge of the domain's clock after the pin rises. Every
 flop of a domain has an asynchronous reset from it, except the held words of the settings sender
 and the status sender, which have none. A held word loads only while request and acknowledge are
-both low, so a reset of the sending side alone can never change a word that the other side may be
-reading.
+both low and its own domain is out of reset, from the second clock cycle after the release. The
+reset forces the request low at once, and its minimum length below lets the other side see the
+request low before the release. A reset of the sending side alone therefore never changes a word
+that the other side may be reading.
 
 Minimum lengths
 ---------------
@@ -190,16 +212,18 @@ periods), with both clocks running.
    * - Reset
      - Derivation
    * - ``rst_n``
-     - The status request falls at once. The register file sees it after at most three
-       ``pclk`` edges (60 ns) and lowers its acknowledge, which the ``clk`` side needs to see
-       low before it loads a new word. The ``clk`` side resumes two ``clk`` edges after the pin
-       rises and sees the acknowledge within two more, so 60 ns plus one ``clk`` period of
-       margin is enough. 80 ns covers it.
+     - The status request falls at once and the held status word loads nothing in reset. The
+       register file sees the request low after at most three ``pclk`` edges (60 ns) and lowers
+       its acknowledge, which must happen before the ``clk`` side loads a new word. That load
+       comes no earlier than the second ``clk`` edge after the internal release, itself two
+       ``clk`` edges after the pin rises, so 60 ns plus one ``clk`` period of margin is enough.
+       80 ns covers it.
    * - ``presetn``
-     - The settings request falls at once. The ``clk`` side sees it low after at most three
-       ``clk`` edges (22.5 ns) and lowers its acknowledge, which must happen before the
-       register file, released at least 20 ns after the pin rises, loads a new word. 80 ns
-       keeps the same margin as ``rst_n``.
+     - The settings request falls at once and the held settings word loads nothing in reset.
+       The ``clk`` side sees the request low after at most three ``clk`` edges (22.5 ns) and
+       lowers its acknowledge, which must happen before the register file loads a new word, no
+       earlier than the second ``pclk`` edge after its release. 80 ns keeps the same margin as
+       ``rst_n``.
 
 One domain alone
 ----------------
@@ -214,9 +238,11 @@ One domain alone
      - Every ``clk`` unit returns to reset. The ingest drops gates in flight, holds
        ``dwell_ready`` at 0 and discards samples up to the next ``dwell_last`` once it runs. The
        settings-valid flag, the sticky bit, ``irq`` and both counts clear. A settings word in
-       transfer is seen again after the reset and applied again. The next fresh status word
-       shows settings_valid = 0, and the register file sends its whole set, unchanged, which
-       takes at most 10 us, or 20 us when a full set was already on its way.
+       transfer is seen again after the reset and applied again. The first status word loaded
+       after the reset shows settings_valid = 0, and the register file sends its whole set,
+       unchanged, whatever other registers are written. That takes at most 10 us, or 20 us when
+       a full set was already on its way. A CONTROL write while the set is on its way can delay the
+       set's end, which is CONTROL, until that write has been delivered.
    * - ``presetn`` alone
      - The register file returns to its defaults, ``apb_pready`` is 0, and the whole default set
        with a clear is marked. A word that the ``clk`` side was waiting to load stays unchanged
