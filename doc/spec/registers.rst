@@ -241,8 +241,8 @@ One domain alone
        transfer is seen again after the reset and applied again. The first status word loaded
        after the reset shows settings_valid = 0, and the register file sends its whole set,
        unchanged, whatever other registers are written. That takes at most 10 us, or 20 us when
-       a full set was already on its way. A CONTROL write while the set is on its way can delay the
-       set's end, which is CONTROL, until that write has been delivered.
+       a full set was already on its way. A CONTROL write while the set is on its way can delay
+       the set's end, which is CONTROL, until that write has been delivered.
    * - ``presetn`` alone
      - The register file returns to its defaults, ``apb_pready`` is 0, and the whole default set
        with a clear is marked. A word that the ``clk`` side was waiting to load stays unchanged
