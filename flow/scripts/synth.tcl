@@ -49,8 +49,17 @@ yosys rename -wire t:*DFF*
 yosys dfflibmap -liberty $cell_lib {*}$dont_use_args
 yosys opt
 yosys setundef -zero
+# Map the pclk domain and the reset bypass muxes in a run of their own, so that a change in the
+# register file does not remap the clk logic. In one run with it, the register file's new
+# delivery logic alone took the placed clk setup from -0.15 to -1.21 ns.
+yosys select -set reset_muxes w:clk_rst_n w:pclk_rst_n %ci1 {t:$_MUX_} %i
+yosys select -assert-count 2 @reset_muxes
+yosys select -set pclk_logic a:src=*apb_regs.v* a:src=*settings_sender.v* a:src=*status_receiver.v* @reset_muxes
+yosys select -assert-min 100 @pclk_logic
 yosys abc -liberty $cell_lib -D $period_ps {*}$dont_use_args \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c;stime -p" * @pclk_logic %d
+yosys abc -liberty $cell_lib -D $period_ps {*}$dont_use_args \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c" @pclk_logic
 
 # Clean up and tie constants
 yosys splitnets
