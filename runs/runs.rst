@@ -582,6 +582,46 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - 74,253
      - see runs/signoff.csv
+   * - synth-1
+     - 2f80927 RTL (delivery passes, resend on any word after the set, senders held in reset), one ABC run, release clone at 6 threads
+     - clock tree and its repair, first global route; stopped
+     - -0.81 placed (-1.21 in the repair), -0.977 after the tree, -1.802 on the first global route before repair
+     - -92.71 placed
+     - -0.38 placed, +0.100 (fast) after the tree
+     - not read
+     - not routed
+     - 74,519 synthesized
+     - not counted
+   * - synth-1, narrow
+     - as synth-1, narrow outline
+     - clock tree and its repair; stopped
+     - -1.10 placed (-1.31 in the repair), -1.242 after the tree
+     - not read
+     - +0.100 (fast) after the tree
+     - not routed
+     - not routed
+     - 74,519 synthesized
+     - not counted
+   * - synth-2
+     - 594ad80 RTL (before the repair), one ABC run, flow of 594ad80, 4 threads
+     - detailed placement
+     - -0.02 (-0.150 in the repair)
+     - -0.02
+     - -0.25
+     - not routed
+     - not routed
+     - 75,255 synthesized
+     - not counted
+   * - synth-3
+     - 7044c61 RTL, the pclk logic and the reset bypass muxes in an ABC run of their own, 4 threads
+     - detailed placement
+     - -0.06 (-0.142 in the repair)
+     - -0.06
+     - -0.31
+     - not routed
+     - not routed
+     - 74,608 synthesized
+     - not counted
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
