@@ -85,7 +85,7 @@ cannot size up, and the insertion delay.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off of lock, design, testbench, coverage and mutants, the FFT unit testbench with its selftest, the flow through placement with its checks, and the sign-off tool's early check on the placed database |
+| `make test` | the CI test: sign-off of lock, design, testbench, coverage and mutants, the FFT and handshake unit testbenches with their selftests, the flow through placement with its checks, and the sign-off tool's early check on the placed database |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/fonyod_mep/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations, the pin comparison and the power by class; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and `SIGNOFF_FLAGS=--release` applies the release bars, in runs of their own, since the command refuses both at once |
@@ -97,6 +97,7 @@ cannot size up, and the insertion delay.
 | `make power-classes` | sums sign-off's per-instance power list by class (tree buffers, dummy loads, clock gates, registers, SRAMs, other) and holds the tree to 14 mW and the block to 53 mW; `make power-classes-selftest` shows it failing on a damaged list |
 | `make area-account` | the cell area that each stage added, by class |
 | `make unit-fft` | the FFT unit testbench, which holds the last stage |
+| `make unit-handshake` | the handshake unit testbench, which asserts each reset at swept offsets after a request rises and fails on a held word that changes while its receiver waits on it |
 | `python3 model/gen_cases.py` | writes the testbench's cases in `tests/cases/` from the reference model |
 
 Every stage reruns when the content of its inputs changes. The tree stage and global routing
@@ -112,7 +113,7 @@ scripts and settings differ only in clock-tree lines, placed it at -0.278 ns.
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
 | `model/` | bit-exact reference model in Python, and the case generator |
-| `tb/` | self-checking top-level testbench, and the FFT unit testbench with its vector generator |
+| `tb/` | self-checking top-level testbench, the FFT unit testbench with its vector generator, and the handshake unit testbench |
 | `tests/cases/` | generated test inputs and expected moments, and damaged floorplans for the floorplan check |
 | `constraints/` | SDC by mode (functional, scan shift) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
