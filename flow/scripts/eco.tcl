@@ -175,12 +175,13 @@ proc balance_routed_clock {clock} {
 }
 
 # Give guides on the lower layers to each two-pin net that the incremental
-# global route left without guides because both of its pins lie in one
-# routing cell (a pad buffer abutting its node), and return how many it
-# guided. In the first release build of this tree, 278 such pad nets stayed
-# unrouted. Any other net without wire or guides is listed and left alone:
-# a box of guides over distant pins is no route that the resizer of a later
-# round can read (RSZ-0074 in signoff-9's narrow revision).
+# global route left without guides, a pad buffer beside its node whose pins
+# lie within three routing cells, and return how many it guided. In the
+# first release build of this tree, 278 such pad nets stayed unrouted, and
+# in signoff-10's narrow revision 18 whose pins lie in neighbouring cells.
+# Any other net without wire or guides is listed and left alone: a box of
+# guides over a wider net is no route that the resizer of a later round can
+# read (RSZ-0074 on a five-pin net in signoff-9's narrow revision).
 proc guide_local_nets {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -208,7 +209,7 @@ proc guide_local_nets {} {
     set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
     set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
     set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    if {$x1 - $x0 > $cell_x || $y1 - $y0 > $cell_y} {
+    if {$x1 - $x0 > 3 * $cell_x || $y1 - $y0 > 3 * $cell_y} {
       lappend others [$net getName]
       continue
     }
@@ -492,7 +493,7 @@ if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical ==
   }
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
-  puts "eco: [guide_local_nets] two-pin nets within one routing cell given guides"
+  puts "eco: [guide_local_nets] two-pin nets within three routing cells given guides"
   set_routing_layers -signal Metal1-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
   detailed_route -output_drc $reports/eco_${round}_drc.rpt -verbose 1
 
