@@ -622,6 +622,26 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - not routed
      - 74,608 synthesized
      - not counted
+   * - signoff-10
+     - 6529fad RTL and flow, clean clone at 7 threads; record run of sign-off
+     - ECO, GDS, views, own checks and the sign-off record run
+     - +0.128 (sign-off)
+     - 0
+     - +0.055 (sign-off, fast)
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - see runs/signoff.csv
+   * - signoff-10, narrow
+     - as signoff-10, narrow outline; ECO again from the routed layout with 6baaa63's local-net step
+     - ECO (not complete when recorded)
+     - -0.261 routed, before the ECO
+     - -0.94
+     - +0.092 routed, slow
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - not counted
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -654,3 +674,4 @@ Records
 - signoff-8, cts-14: `signoff_eighth.rst`
 - cts-15 to cts-21: `clock_tree_second.rst`
 - signoff-9: `signoff_ninth.rst`
+- synth-1 to synth-3, signoff-10: `signoff_tenth.rst`

@@ -1,19 +1,19 @@
 name,figure,value
 fonyod_mep,bench_cycles_per_gate,390
 fonyod_mep,bench_max_latency_cycles,635
-fonyod_mep,cell_area_um2,1.39368e+06
+fonyod_mep,cell_area_um2,1.39894e+06
 fonyod_mep,core_area_um2,2.86752e+06
 fonyod_mep,die_area_um2,3.0779e+06
-fonyod_mep,excepted_endpoints,3878
+fonyod_mep,excepted_endpoints,4162
 fonyod_mep,exceptions,14
-fonyod_mep,hold_slack_ns,0.046109
+fonyod_mep,hold_slack_ns,0.055428
 fonyod_mep,max_delays_ns,67.5
 fonyod_mep,period_ns,7.5
-fonyod_mep,power_mw,49.3205
-fonyod_mep,setup_slack_ns,0.120757
-fonyod_mep,synth_cells,75247
-fonyod_mep,timed_endpoints,53398
-fonyod_mep,wire_length_um,4.48557e+06
+fonyod_mep,power_mw,47.8219
+fonyod_mep,setup_slack_ns,0.127803
+fonyod_mep,synth_cells,76287
+fonyod_mep,timed_endpoints,53690
+fonyod_mep,wire_length_um,4.54824e+06
 fonyod_mep_narrow,bench_cycles_per_gate,390
 fonyod_mep_narrow,bench_max_latency_cycles,635
 fonyod_mep_narrow,cell_area_um2,1.41297e+06

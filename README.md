@@ -12,50 +12,59 @@ and a narrow revision that gives a full-height strip of its east edge to the pro
 |---|---|
 | ![Base layout](runs/route.png) | ![Narrow layout](runs/route_narrow.png) |
 
-*Final layouts of release run signoff-9 (runs/signoff_ninth.rst). Working banks along the north
+*Final layouts of run signoff-10 (base, runs/signoff_tenth.rst) and of release run signoff-9
+(narrow, runs/signoff_ninth.rst, on release 1.0's RTL). Working banks along the north
 and south edges, the dwell pair at the west, the spectrum pair at the east. The base keeps the
 east strip free; the narrow revision is 176.64 um narrower, and its spectrum pair moves west with
 the edge.*
 
 ## Targets and results
 
-Release 1.1 replaces the generic clock trees of release 1.0 with the flow's own tree builder
-and changes no RTL. Its release run, signoff-9, built both revisions from a clean clone on this
-machine: placement, trees and routing from commit fe49f23, the ECO and everything after it from
-commit febca18, which changes only the ECO script. runs/signoff_ninth.rst says why and how the
-clone was brought forward, and that the narrow revision's last ECO round was completed by hand.
-`signoff run --record` on the final layouts gives `SIGNOFF PASS fonyod_mep: 28 passed` and
-`SIGNOFF PASS fonyod_mep_narrow: 29 passed` (the frozen logic check against the base's final
-layout among them), and the pin comparison passes. The release bars (`signoff run --release`) were not run on these layouts
-within the session, so release 1.1 is not declared, and three of the job's targets are missed.
-The clock-tree power is 14.03 mW in the base and 14.40 mW in the narrow revision against 14 mW.
-The narrow revision has 7 tree pins over 150 ps at the slow corner (worst 172 ps). The clk
-insertion delay of 2.35 to 2.60 ns in the base is short of the aim of 1.5 ns, which the tree's
-structure cannot reach. All three stand in signoff/pending with their causes, and
-`make signoff` reports the power check and the narrow revision's clock report as failed.
+The layouts below are those of run signoff-10 (runs/signoff_tenth.rst), built by
+`make signoff THREADS=7` from a clean clone of commit 6529fad on this machine. That commit holds
+the repair of the register file's deliveries and handshakes: settings words are taken in passes
+from a scan position, so that a register rewritten faster than one handshake no longer keeps
+the others out, CONTROL follows the words marked before its latest write, a lost set is sent
+again on any status word loaded after the last set was applied, and both held words load only
+out of their domain's reset. It also times `presetn` against `pclk`, maps the pclk logic in an
+ABC run of its own, and keeps the ECO's measured rounds when a later round fails. The sign-off
+runs are `make signoff-run-base` and `make signoff-run-narrow` with `SIGNOFF_FLAGS=--record`
+on those layouts, each in a clone of its own, after the top-level make had been stopped once
+both builds were under way, so that the two record runs could run side by side. The base gives
+`SIGNOFF PASS fonyod_mep: 28 passed`. The narrow revision's ECO was started again from its
+routed layout with the local-net step of commit 6baaa63, which guides pad nets whose pins lie in
+neighbouring routing cells (the step of 6529fad had left 18 of them unrouted), and its layout,
+sign-off and the pin comparison were not complete when this README was written, so its column
+is empty. The release bars (`signoff run --release`) were not run, and no release is declared.
+In the base, the clock-tree power (12.57 mW) now meets its 14 mW limit, while 4 tree pins are
+over 150 ps at the slow corner (worst 191 ps, a trunk line's repeater) and the clk insertion
+delay (2.10 to 2.36 ns) misses the aim of 1.5 ns. Both stand in signoff/pending, and the
+flow's clock report (`make clock-report`) fails on the four pins.
 
-Release 1.0 is commit 2628250, with release run signoff-8 (SIGNOFF PASS at both levels). Its
-column below gives signoff-8's figures.
+Release 1.0 is commit 2628250, with release run signoff-8 (SIGNOFF PASS at both levels), and
+its columns give signoff-8's figures. Release 1.1 (the clock trees, runs/signoff_ninth.rst) was
+not declared, and its layouts are superseded by signoff-10's.
 
-| Target | Limit | Base, 1.1 (signoff-9) | Narrow, 1.1 (signoff-9) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
+| Target | Limit | Base (signoff-10) | Narrow (signoff-10) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
 |---|---|---|---|---|---|
-| clk setup at slow with OCV | slack >= 0, flow aims at +0.1 ns | +0.121 ns | +0.081 ns | +0.005 ns | +0.045 ns |
-| Hold, every mode and corner | slack >= 0 | +0.046 ns at fast | +0.052 ns at fast | +0.051 ns | +0.059 ns |
-| Moments bit-exact, throughput, latency | every gate, 532 and 800 cycles | bench and gate-level runs pass, 390, 635 | the same | 11 of 11 runs, 390, 635 | the same |
-| clk register skew at slow (own) | at most 0.3 ns | 0.251 ns | 0.219 ns | 0.677 ns | 0.705 ns |
-| pclk register skew at slow (own) | at most 0.3 ns | 0.107 ns | 0.105 ns | 0.243 ns | 0.180 ns |
-| clk register insertion at slow (own) | aim 1.5 ns, well under 1.0's | 2.348 to 2.599 ns | 2.600 to 2.819 ns | 2.026 to 2.703 ns | 2.136 to 2.841 ns |
-| Worst tree-pin slew, slow / typical / fast (own) | 150 ps at every corner | 148 / 97 / 82 ps | 172 / 119 / 105 ps, 7 pins over at slow | 200 ps at slow, 20 pins over | |
-| Register clock-pin slew at typical (sign-off) | at most 150 ps | 93.6 ps | 85.4 ps | 55.8 ps | 45.9 ps |
-| Port register skew on clk at slow (sign-off) | at most 0.5 ns | 0.122 ns | 0.128 ns | 0.309 ns | 0.199 ns |
-| Clock-tree power at typical, sustained workload (own, from sign-off's list) | at most 14 mW | 14.03 mW | 14.40 mW | 27.2 mW | 27.9 mW |
-| Total power (sign-off) | at most 53 mW | 49.3 mW | 50.1 mW | 64.9 mW | 65.6 mW |
-| Cell area (sign-off), routed utilization (flow) | not above 1.0 | 1,393,681 um2, 62.4% | 1,412,973 um2, 69.4% | 1,466,570 um2, 65.0% | 1,479,580 um2, 72.0% |
-| Static IR drop | at most 3% per rail | 0.17% | 0.22% | 0.21% | 0.24% |
-| Electrical, routing, antennas, DRC, LVS | clean | pass | pass | pass | pass |
+| clk setup at slow with OCV | slack >= 0, flow aims at +0.1 ns | +0.128 ns |  | +0.005 ns | +0.045 ns |
+| Hold, every mode and corner | slack >= 0 | +0.055 ns at fast |  | +0.051 ns | +0.059 ns |
+| Moments bit-exact, throughput, latency | every gate, 532 and 800 cycles | 12 of 12 runs pass on RTL and netlists, 390, 635 |  | 11 of 11 runs, 390, 635 | the same |
+| Settings delivery and handshakes (own) | each word within 0.1 + 38 x 0.22 us, the set within 10 us of `rst_n`, no held word changes under a waiting receiver | run `traffic` and `make unit-handshake` pass | the same RTL | not tested (these cases failed on release 1.0's RTL) | |
+| clk register skew at slow (own) | at most 0.3 ns | 0.257 ns |  | 0.677 ns | 0.705 ns |
+| pclk register skew at slow (own) | at most 0.3 ns | 0.169 ns |  | 0.243 ns | 0.180 ns |
+| clk register insertion at slow (own) | aim 1.5 ns, well under 1.0's | 2.097 to 2.355 ns |  | 2.026 to 2.703 ns | 2.136 to 2.841 ns |
+| Worst tree-pin slew, slow / typical / fast (own) | 150 ps at every corner | 191 / 139 / 127 ps, 4 pins over at slow |  | 200 ps at slow, 20 pins over | |
+| Register clock-pin slew at typical (sign-off) | at most 150 ps | 79.1 ps |  | 55.8 ps | 45.9 ps |
+| Port register skew on clk at slow (sign-off) | at most 0.5 ns | 0.136 ns |  | 0.309 ns | 0.199 ns |
+| Clock-tree power at typical, sustained workload (own, from sign-off's list) | at most 14 mW | 12.57 mW |  | 27.2 mW | 27.9 mW |
+| Total power (sign-off) | at most 53 mW | 47.8 mW |  | 64.9 mW | 65.6 mW |
+| Cell area (sign-off), routed utilization (flow) | not above 1.0 | 1,398,937 um2, 62.6% |  | 1,466,570 um2, 65.0% | 1,479,580 um2, 72.0% |
+| Static IR drop | at most 3% per rail | 0.18% |  | 0.21% | 0.24% |
+| Electrical, routing, antennas, DRC, LVS | clean | pass |  | pass | pass |
 | Die area | 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um | 1824.00 x 1538.46 um | the same | the same |
-| Netlist logic, ports and pin order against the base | kept | | pass | | pass |
-| Pins against the base | only the east edge moves | | pass | | pass |
+| Netlist logic, ports and pin order against the base | kept | |  | | pass |
+| Pins against the base | only the east edge moves | |  | | pass |
 
 The tree figures marked "own" come from the flow's clock report and measurement on the final
 layouts (`make clock-report`, `make measure-final`), the others from sign-off's record runs
@@ -63,14 +72,10 @@ layouts (`make clock-report`, `make measure-final`), the others from sign-off's 
 The clock trees are described in the specification's Clock trees section, and runs
 cts-15 to cts-21 (runs/clock_tree_second.rst) led to them.
 
-Closed in release 1.1: the clk and pclk register skew at the slow corner in both revisions
-(release 1.0's last open row), the slew at every tree pin at every corner in the base, the total
-power (49.3 and 50.1 mW against 53 mW), and cell area and routed utilization below release 1.0's.
-Setup now ends with the 0.1 ns margin that every repair aims at in the base (+0.121 ns at
-sign-off), and at +0.081 ns in the narrow revision. Open: the clock-tree power, where 1,501
-pad buffers take 2.6 mW in the base (625 from the tree stage's balance, 876 from the ECO's balance
-of the routed skew), the narrow revision's slow tree pins, whose `sg13g2_buf_16` drivers the ECO
-cannot size up, and the insertion delay.
+Against release 1.0, signoff-10's base closes the clk and pclk register skew at the slow
+corner, the clock-tree power and the total power, with less cell area and routed utilization.
+Open: 4 tree pins over 150 ps at the slow corner, on the lines of the trunk, and the insertion
+delay.
 
 ## What you need
 
