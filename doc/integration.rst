@@ -211,13 +211,15 @@ clock tree against those figures. The port budgets under Port timing count from 
 arrival at the block's registers, and the large hold values at the pins below assume that
 balance.
 
-The figures below were read from the views of release run signoff-9 (commit febca18) by
-``make view-figures`` (``flow/scripts/view_figures.py``), which prints these rows: the smaller
-and larger of rise and fall for the insertion delays, the larger for the other arcs. Each
-revision's models are written from its own layout, and its figures differ with its placement
-and clock tree.
+The figures below were read by ``flow/scripts/view_figures.py`` (``make view-figures``), which
+prints these rows: the smaller and larger of rise and fall for the insertion delays, the larger
+for the other arcs. The base's come from the views of run signoff-10 (commit 6529fad). The
+narrow revision's come from release run signoff-9 (commit febca18), on the RTL before the
+register file's repair, because signoff-10's narrow layout was not complete when they were
+written. Each revision's models are written from its own layout, and its figures differ with
+its placement and clock tree.
 
-.. list-table:: Port timing in the base models of signoff-9 (ns)
+.. list-table:: Port timing in the base models of signoff-10 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -226,21 +228,21 @@ and clock tree.
      - typical
      - fast
    * - ``clk`` insertion delay, min to max
-     - 1.16 to 2.45
-     - 0.74 to 1.56
-     - 0.50 to 1.06
+     - 1.16 to 2.22
+     - 0.74 to 1.45
+     - 0.50 to 1.00
    * - ``pclk`` insertion delay, min to max
-     - 1.27 to 1.48
-     - 0.82 to 0.93
-     - 0.55 to 0.63
+     - 1.23 to 1.43
+     - 0.79 to 0.90
+     - 0.53 to 0.61
    * - ``clk`` to ``mom_power[0]`` at 20 fF
-     - 3.62
-     - 2.27
-     - 1.52
+     - 3.18
+     - 2.01
+     - 1.35
    * - ``dwell_i[0]`` setup, hold
-     - -1.19, 1.31
-     - -0.76, 0.83
-     - -0.53, 0.56
+     - -1.03, 1.14
+     - -0.67, 0.74
+     - -0.48, 0.52
 
 .. list-table:: Port timing in the narrow models of signoff-9 (ns)
    :header-rows: 1
@@ -268,12 +270,12 @@ and clock tree.
      - -0.69, 0.73
 
 The flow's own measurement of the same layouts gives the ``clk`` registers' clock arrival as
-2.348 to 2.599 ns at slow, 1.450 to 1.599 ns at typical and 1.009 to 1.114 ns at fast in the
-base, and 2.600 to 2.819, 1.606 to 1.763 and 1.128 to 1.256 ns in the narrow revision
-(``make clock-report``). The ``pclk`` registers arrive at 1.470 to 1.576 ns (base) and 1.340 to
-1.445 ns (narrow) at slow. The models' minimum on ``clk`` lies below the registers' range, as it
-did in release 1.0, and which clock pin gives it was not traced; the SRAM clocks, which lead
-the registers by design, arrive at 1.34 to 1.58 ns at slow in the base.
+2.097 to 2.355 ns at slow, 1.301 to 1.494 ns at typical and 0.908 to 1.066 ns at fast in the
+base (signoff-10), and 2.600 to 2.819, 1.606 to 1.763 and 1.128 to 1.256 ns in the narrow
+revision (signoff-9) (``make clock-report``). The ``pclk`` registers arrive at 1.354 to 1.523 ns
+(base) and 1.340 to 1.445 ns (narrow) at slow. The models' minimum on ``clk`` lies below the
+registers' range, as it did in release 1.0, and which clock pin gives it was not traced; the
+SRAM clocks lead the registers by design.
 
 The models leave out the following:
 
@@ -291,8 +293,7 @@ The SPEF is extracted by OpenRCX with the flow's rules for the kit, which come f
 reference extractor and are nominal only. The slow and fast files scale every ground and
 coupling capacitance by 1.12 and 0.88, the spread of the kit's min and max rule sets, which is
 what the sign-off timing applies too. Resistance is nominal at every corner. Coupling below
-0.1 fF is grounded. Every driver is annotated, since the clock trees of release 1.1 have no dummy
-loads.
+0.1 fF is grounded. Every driver is annotated, since the clock trees have no dummy loads.
 
 The netlists are written by ``write_verilog`` from the same database, and their names match the
 SPEF and the constraints. The tie cell behind ``apb_prdata[31:16]`` reaches the ports through
@@ -362,10 +363,10 @@ serves the narrow revision too where it reaches the block. The LEF of each revis
 exact shapes. The static IR drop is held to 3% of the supply, fed at these pins, and your grid's
 drop adds to it.
 
-On the testbench's sustained workload at the typical corner the block draws 49.3 mW in the base
-and 50.1 mW in the narrow revision (sign-off's power of release run signoff-9). Of that, the
-clock trees take 14.0 and 14.4 mW, the registers 20.9 and 21.2 mW and the SRAMs 7.8 mW
-(``make power-classes``). Release 1.0 drew 64.9 and 65.6 mW, 27.2 and 27.9 mW of it in its trees.
+On the testbench's sustained workload at the typical corner the block draws 47.8 mW in the base
+(sign-off's power of run signoff-10) and 50.1 mW in the narrow revision (release run signoff-9).
+Of that, the clock trees take 12.6 and 14.4 mW, the registers 21.0 and 21.2 mW and the SRAMs
+7.8 mW (``make power-classes``). Release 1.0 drew 64.9 and 65.6 mW, 27.2 and 27.9 mW of it in its trees.
 
 Port timing
 ===========
