@@ -170,10 +170,15 @@ pad step plus the spread inside a leaf.
 
 The balance rests on placement estimates, and routing moves the arrivals. The ECO therefore
 measures every clock on the extracted wires of the routed layout. Where a clock's registers
-spread more than 0.27 ns, or a tree pin's slew exceeds 0.14 ns at the slow corner, the round pads
-the early nodes again in the same passes (without the second leaf pass), sizes up each tree
-buffer that drives a slow clock pin, and legalizes and routes the changes with its other
-repairs. The next round measures the result.
+spread more than 0.27 ns, that clock is balanced again in the same passes (without the second
+leaf pass) toward a fixed target: the latest register that its first balancing round measured,
+kept for the later rounds. A node earlier than the target gets whole pads up to it, and a node
+later than the target by half a pad or more gives back pads from the chain in front of it, so
+that a pad whose routed delay exceeds the step is corrected in the next round instead of
+setting a later target. Pad buffers are not nodes of their own and do not count as levels.
+Where a tree pin's slew exceeds 0.14 ns at the slow corner, the round sizes up the tree buffer
+that drives it. The round legalizes and routes the changes with its other repairs, and the next
+round measures the result.
 
 The SRAM clock pins are not balanced against the registers. Each SRAM is taken off its clock net
 before the tree is built, and is hung back on it before the balance, so that the balance sees its

@@ -10,6 +10,10 @@ set_thread_count $::env(THREADS)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set round $::env(ECO_ROUND)
+# A first round balances the clocks afresh, without an earlier ECO's targets
+if {$round == 1} {
+  file delete {*}[glob -nocomplain $reports/eco_clock_target_*.txt]
+}
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $input.odb
 set ::clock_tree_built 1
@@ -56,13 +60,12 @@ puts "eco: round $round, before, $electrical slew, capacitance and fanout violat
 # Measure the clock trees on the extracted wires. The balance at the tree
 # stage rests on placement estimates, and on cts-21's routed layout the clk
 # registers spread 0.387 ns where the estimate gave 0.177 ns. Where a clock
-# spreads more than eco_clock_skew (in ns), the round pads the early nodes
-# again, and where a tree pin's slew at the slow corner exceeds
-# eco_clock_slew, it sizes up the pin's driver if a larger cell exists.
-# Each balance adds pads and moves the latest register later (2.50 to
-# 2.60 ns in the first release build of this tree, with 553 more pads for
-# 0.245 ns of skew), so the skew limit stays 30 ps under the own check's
-# 0.3 ns rather than at the tree stage's aim.
+# spreads more than eco_clock_skew (in ns), the round balances that clock
+# again toward its target (balance_routed_clock), and where a tree pin's
+# slew at the slow corner exceeds eco_clock_slew, it sizes up the pin's
+# driver if a larger cell exists. The pads' routed delays differ from
+# tree_pad_delay, so a round leaves some skew, and the limit stays 30 ps
+# under the own check's 0.3 ns rather than at the tree stage's aim.
 set eco_clock_skew 0.27
 set eco_clock_slew 0.14
 source $::env(FLOW_DIR)/scripts/clock_tree.tcl
@@ -97,7 +100,9 @@ proc clock_entries {clock} {
 
 # List the register clock pins below a tree input, and record the height of
 # every tree buffer on the way above its registers. Antenna diodes on the
-# routed nets are passed over.
+# routed nets are passed over, and so are pad buffers, which neither count
+# as a level nor are nodes of their own: a pad chain belongs to the node
+# that it drives.
 proc routed_subtree {iterm heights_name registers_name} {
   upvar 1 $heights_name heights $registers_name registers
   set inst [$iterm getInst]
@@ -118,20 +123,42 @@ proc routed_subtree {iterm heights_name registers_name} {
       lappend pins {*}$below_pins
     }
   }
-  incr height
-  if {$master ne $::clock_gate_cell} {
+  set pad [string match clock_tree_pad_* [$inst getName]]
+  if {!$pad} {
+    incr height
+  }
+  if {$master ne $::clock_gate_cell && !$pad} {
     dict set heights [$inst getName] $height
   }
   dict set registers "[$inst getName]/[[$iterm getMTerm] getName]" $pins
   return [list $height $pins]
 }
 
-# Pad the early nodes of a routed clock with whole pads from its latest
-# register, at the domain entries and three, two and one levels above the
-# registers, on the extracted wires. The round's legalization and routing
-# place the pads afterwards, and the next round measures them.
+# Tell whether a pad buffer drives an input pin
+proc pad_driven {iterm} {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match clock_tree_pad_* [[$driver getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Balance a routed clock toward a fixed target, on the extracted wires: the
+# latest register that the clock's first balancing round measured, kept in
+# eco_clock_target_CLOCK.txt for the rounds after it. At the domain entries
+# and three, two and one levels above the registers, a node whose latest
+# register is earlier than the target gets whole pads up to it, and a node
+# later than the target by half a pad or more gives back pads from the chain
+# in front of it. Before signoff-11 each round padded up to its own latest
+# register: the pads' routed delays (up to 0.15 ns in front of a large
+# buffer, against tree_pad_delay) took some branches past the latest, which
+# the next round then chased, so that in signoff-10's narrow revision the
+# latest clk register went from 2.680 to 2.836, 3.085 and 3.304 ns in four
+# rounds while the skew stayed at 0.34 to 0.40 ns. The round's legalization
+# and routing place the pads afterwards, and the next round measures them.
 proc balance_routed_clock {clock} {
-  global tree_pad_delay
+  global tree_pad_delay reports
   set block [ord::get_db_block]
   set heights [dict create]
   set registers [dict create]
@@ -149,6 +176,13 @@ proc balance_routed_clock {clock} {
     }
     lappend passes $height $inputs
   }
+  set target_file $reports/eco_clock_target_$clock.txt
+  set target {}
+  if {[file exists $target_file]} {
+    set channel [open $target_file]
+    set target [string trim [read $channel]]
+    close $channel
+  }
   foreach {level inputs} $passes {
     set latest [dict create]
     set all_latest 0.0
@@ -162,15 +196,31 @@ proc balance_routed_clock {clock} {
       dict set latest $iterm $late
       set all_latest [expr {max($all_latest, $late)}]
     }
+    if {$target eq {}} {
+      set target $all_latest
+      set channel [open $target_file w]
+      puts $channel $target
+      close $channel
+    }
     set pads 0
+    set removed 0
     dict for {iterm late} $latest {
-      set count [expr {int(floor(($all_latest - $late) / $tree_pad_delay))}]
-      if {$count > 0} {
-        pad_input $iterm $count
-        incr pads $count
+      if {$late < $target} {
+        set count [expr {int(floor(($target - $late) / $tree_pad_delay))}]
+        if {$count > 0} {
+          pad_input $iterm $count
+          incr pads $count
+        }
+      } else {
+        set count [expr {int(floor(($late - $target) / $tree_pad_delay + 0.5))}]
+        while {$count > 0 && [pad_driven $iterm]} {
+          unpad_input $iterm
+          incr removed
+          incr count -1
+        }
       }
     }
-    puts "eco: $clock [dict size $latest] nodes at level $level, latest register at [format %.3f $all_latest] ns, $pads pad buffers"
+    puts "eco: $clock [dict size $latest] nodes at level $level, target [format %.3f $target] ns, latest register at [format %.3f $all_latest] ns, $pads pad buffers added, $removed taken out"
   }
 }
 
@@ -258,9 +308,16 @@ proc slow_clock_drivers {limit} {
   return $drivers
 }
 
+# A clock is balanced only where its own registers spread more than the
+# limit
 set skews {}
+set balanced_clocks {}
 foreach clock {clk pclk} {
-  lappend skews [clock_register_skew $clock]
+  set clock_skew [clock_register_skew $clock]
+  lappend skews $clock_skew
+  if {$clock_skew > $eco_clock_skew} {
+    lappend balanced_clocks $clock
+  }
 }
 set skew [tcl::mathfunc::max {*}$skews]
 set slow_clock_drivers [slow_clock_drivers $eco_clock_slew]
@@ -268,7 +325,7 @@ set larger_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf
 set resizable [lmap driver $slow_clock_drivers {
   expr {[dict exists $larger_cells [get_property [get_cells $driver] ref_name]] ? $driver : [continue]}
 }]
-set clock_balance [expr {$skew > $eco_clock_skew}]
+set clock_balance [expr {[llength $balanced_clocks] > 0}]
 set clock_work [expr {$clock_balance || [llength $resizable]}]
 puts "eco: round $round, before, register skew clk [format %.3f [lindex $skews 0]] ns, pclk [format %.3f [lindex $skews 1]] ns, [llength $slow_clock_drivers] tree drivers over [format %.3f $eco_clock_slew] ns of clock slew, [llength $resizable] of them with a larger cell"
 set clock_figures [open $reports/eco_${round}_clock.txt w]
@@ -331,7 +388,7 @@ if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical ==
   # the latest register, and size up each tree buffer that drives a clock
   # pin over the slew limit
   if {$clock_balance} {
-    foreach clock {clk pclk} {
+    foreach clock $balanced_clocks {
       balance_routed_clock $clock
     }
   }
