@@ -633,15 +633,45 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 76,287 (sign-off's synth_cells)
      - see runs/signoff.csv
    * - signoff-10, narrow
-     - as signoff-10, narrow outline; ECO again from the routed layout with 6baaa63's local-net step
-     - ECO (not complete when recorded)
-     - -0.261 routed, before the ECO
-     - -0.94
-     - +0.092 routed, slow
+     - as signoff-10, narrow outline; ECO again from the routed layout with 6baaa63's local-net step, rounds 3 and 4 continued as a scratch run
+     - ECO round 4, not complete; no final layout
+     - +0.029 after round 3 (-0.261 routed), clk skew 0.388 ns
+     - 0
+     - -0.010 after round 3 (fast)
      - 0
      - 0
      - 76,287 (sign-off's synth_cells)
      - not counted
+   * - eco-7
+     - ECO rounds of 9923ea9 (routed balance toward a fixed target) on signoff-10's narrow routed layout, 4 threads
+     - ECO route, extracted, three rounds
+     - +0.102 (from -0.261), clk skew 0.227 ns (from 0.490)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0 router violations
+     - not counted
+     - not counted
+   * - signoff-11
+     - 8d731e8 RTL and flow, clean clone at 7 threads, ECO of 9923ea9; record run of sign-off
+     - ECO, GDS, views, own checks and the sign-off record run
+     - +0.121 (sign-off)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - see runs/signoff.csv
+   * - signoff-11, narrow
+     - as signoff-11, narrow outline
+     - ECO, GDS, views, own checks and the sign-off record run
+     - +0.072 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - see runs/signoff.csv
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -675,3 +705,4 @@ Records
 - cts-15 to cts-21: `clock_tree_second.rst`
 - signoff-9: `signoff_ninth.rst`
 - synth-1 to synth-3, signoff-10: `signoff_tenth.rst`
+- eco-7, signoff-11: `signoff_eleventh.rst`
