@@ -213,13 +213,11 @@ balance.
 
 The figures below were read by ``flow/scripts/view_figures.py`` (``make view-figures``), which
 prints these rows: the smaller and larger of rise and fall for the insertion delays, the larger
-for the other arcs. The base's come from the views of run signoff-10 (commit 6529fad). The
-narrow revision's come from release run signoff-9 (commit febca18), on the RTL before the
-register file's repair, because signoff-10's narrow layout was not complete when they were
-written. Each revision's models are written from its own layout, and its figures differ with
-its placement and clock tree.
+for the other arcs. They come from the views of release run signoff-11 (commit 9923ea9). Each
+revision's models are written from its own layout, and its figures differ with its placement and
+clock tree.
 
-.. list-table:: Port timing in the base models of signoff-10 (ns)
+.. list-table:: Port timing in the base models of signoff-11 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -228,23 +226,23 @@ its placement and clock tree.
      - typical
      - fast
    * - ``clk`` insertion delay, min to max
-     - 1.16 to 2.22
-     - 0.74 to 1.45
-     - 0.50 to 1.00
+     - 1.23 to 2.43
+     - 0.78 to 1.55
+     - 0.54 to 1.06
    * - ``pclk`` insertion delay, min to max
-     - 1.23 to 1.43
-     - 0.79 to 0.90
-     - 0.53 to 0.61
+     - 1.22 to 1.40
+     - 0.78 to 0.89
+     - 0.53 to 0.60
    * - ``clk`` to ``mom_power[0]`` at 20 fF
-     - 3.18
-     - 2.01
-     - 1.35
+     - 3.47
+     - 2.18
+     - 1.46
    * - ``dwell_i[0]`` setup, hold
-     - -1.03, 1.14
-     - -0.67, 0.74
-     - -0.48, 0.52
+     - -1.05, 1.16
+     - -0.70, 0.77
+     - -0.51, 0.55
 
-.. list-table:: Port timing in the narrow models of signoff-9 (ns)
+.. list-table:: Port timing in the narrow models of signoff-11 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -253,27 +251,27 @@ its placement and clock tree.
      - typical
      - fast
    * - ``clk`` insertion delay, min to max
-     - 1.31 to 2.66
-     - 0.85 to 1.71
+     - 1.33 to 2.68
+     - 0.84 to 1.72
      - 0.58 to 1.19
    * - ``pclk`` insertion delay, min to max
-     - 1.17 to 1.35
-     - 0.74 to 0.86
-     - 0.49 to 0.58
+     - 1.18 to 1.37
+     - 0.75 to 0.86
+     - 0.51 to 0.58
    * - ``clk`` to ``mom_power[0]`` at 20 fF
-     - 3.65
-     - 2.32
-     - 1.57
+     - 3.72
+     - 2.35
+     - 1.58
    * - ``dwell_i[0]`` setup, hold
-     - -1.52, 1.64
-     - -0.98, 1.06
-     - -0.69, 0.73
+     - -1.26, 1.37
+     - -0.85, 0.91
+     - -0.61, 0.65
 
 The flow's own measurement of the same layouts gives the ``clk`` registers' clock arrival as
-2.097 to 2.355 ns at slow, 1.301 to 1.494 ns at typical and 0.908 to 1.066 ns at fast in the
-base (signoff-10), and 2.600 to 2.819, 1.606 to 1.763 and 1.128 to 1.256 ns in the narrow
-revision (signoff-9) (``make clock-report``). The ``pclk`` registers arrive at 1.354 to 1.523 ns
-(base) and 1.340 to 1.445 ns (narrow) at slow. The models' minimum on ``clk`` lies below the
+2.348 to 2.579 ns at slow, 1.455 to 1.597 ns at typical and 1.008 to 1.117 ns at fast in the
+base, and 2.616 to 2.841, 1.616 to 1.765 and 1.125 to 1.258 ns in the narrow revision
+(signoff-11, ``make clock-report``). The ``pclk`` registers arrive at 1.360 to 1.492 ns (base)
+and 1.297 to 1.463 ns (narrow) at slow. The models' minimum on ``clk`` lies below the
 registers' range, as it did in release 1.0, and which clock pin gives it was not traced; the
 SRAM clocks lead the registers by design.
 
@@ -363,10 +361,10 @@ serves the narrow revision too where it reaches the block. The LEF of each revis
 exact shapes. The static IR drop is held to 3% of the supply, fed at these pins, and your grid's
 drop adds to it.
 
-On the testbench's sustained workload at the typical corner the block draws 47.8 mW in the base
-(sign-off's power of run signoff-10) and 50.1 mW in the narrow revision (release run signoff-9).
-Of that, the clock trees take 12.6 and 14.4 mW, the registers 21.0 and 21.2 mW and the SRAMs
-7.8 mW (``make power-classes``). Release 1.0 drew 64.9 and 65.6 mW, 27.2 and 27.9 mW of it in its trees.
+On the testbench's sustained workload at the typical corner the block draws 49.0 mW in the base
+and 49.6 mW in the narrow revision (sign-off's power of release run signoff-11). Of that, the
+clock trees take 13.7 and 13.9 mW, the registers 21.0 and 21.2 mW and the SRAMs 7.8 mW
+(``make power-classes``). Release 1.0 drew 64.9 and 65.6 mW, 27.2 and 27.9 mW of it in its trees.
 
 Port timing
 ===========

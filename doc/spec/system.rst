@@ -213,8 +213,10 @@ Clock budgets
      - the pin buffer, a trunk repeater, a hub, a line, a gate, its buffer, a root, up to two
        split levels and four levels below the root, about 0.12 to 0.2 ns each, which gives 2.1 to
        2.25 ns at the tree stage with the pads that bring the other domains to the latest. The
-       ECO's pads then bring the early registers up to the latest routed one, 2.60 ns in the
-       base of release run signoff-9. The kit's fanout limit of 8 sets the four levels under
+       ECO's pads then bring the early registers up to the latest routed one: in release run
+       signoff-11 the latest register ended at 2.58 ns in the base and at 2.84 ns in the
+       narrow revision, over this budget (2.77 ns on its routed layout before the ECO, 2.28
+       ns at the tree stage). The kit's fanout limit of 8 sets the four levels under
        the largest gate (3,720 registers), and the gate cell sets the buffer and the root, so a
        tree of this shape cannot reach 1.5 ns. With a tree of equal depth the 5% derate costs
        each cross-domain path about 0.1 ns per nanosecond below the hub.

@@ -12,59 +12,63 @@ and a narrow revision that gives a full-height strip of its east edge to the pro
 |---|---|
 | ![Base layout](runs/route.png) | ![Narrow layout](runs/route_narrow.png) |
 
-*Final layouts of run signoff-10 (base, runs/signoff_tenth.rst) and of release run signoff-9
-(narrow, runs/signoff_ninth.rst, on release 1.0's RTL). Working banks along the north
-and south edges, the dwell pair at the west, the spectrum pair at the east. The base keeps the
-east strip free; the narrow revision is 176.64 um narrower, and its spectrum pair moves west with
-the edge.*
+*Final layouts of release run signoff-11 (runs/signoff_eleventh.rst). Working banks along the
+north and south edges, the dwell pair at the west, the spectrum pair at the east. The base keeps
+the east strip free; the narrow revision is 176.64 um narrower, and its spectrum pair moves west
+with the edge.*
 
 ## Targets and results
 
-The layouts below are those of run signoff-10 (runs/signoff_tenth.rst), built by
-`make signoff THREADS=7` from a clean clone of commit 6529fad on this machine. That commit holds
-the repair of the register file's deliveries and handshakes: settings words are taken in passes
-from a scan position, so that a register rewritten faster than one handshake no longer keeps
-the others out, CONTROL follows the words marked before its latest write, a lost set is sent
-again on any status word loaded after the last set was applied, and both held words load only
-out of their domain's reset. It also times `presetn` against `pclk`, maps the pclk logic in an
-ABC run of its own, and keeps the ECO's measured rounds when a later round fails. The sign-off
-runs are `make signoff-run-base` and `make signoff-run-narrow` with `SIGNOFF_FLAGS=--record`
-on those layouts, each in a clone of its own, after the top-level make had been stopped once
-both builds were under way, so that the two record runs could run side by side. The base gives
-`SIGNOFF PASS fonyod_mep: 28 passed`. The narrow revision's ECO was started again from its
-routed layout with the local-net step of commit 6baaa63, which guides pad nets whose pins lie in
-neighbouring routing cells (the step of 6529fad had left 18 of them unrouted), and its layout,
-sign-off and the pin comparison were not complete when this README was written, so its column
-is empty. The release bars (`signoff run --release`) were not run, and no release is declared.
-In the base, the clock-tree power (12.57 mW) now meets its 14 mW limit, while 4 tree pins are
-over 150 ps at the slow corner (worst 191 ps, a trunk line's repeater) and the clk insertion
-delay (2.10 to 2.36 ns) misses the aim of 1.5 ns. Both stand in signoff/pending, and the
-flow's clock report (`make clock-report`) fails on the four pins.
+The layouts below are those of run signoff-11 (runs/signoff_eleventh.rst), built by
+`make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of commit 8d731e8 on this
+machine, whose clone was brought forward to commit 9923ea9 while the base was being routed,
+before either ECO started. 9923ea9 changes only the ECO script and its description, so every
+stage up to the routed layouts ran on 8d731e8's inputs and the ECO and all after it on
+9923ea9's. The layouts hold the repair of the register file's deliveries and handshakes:
+settings words are taken in passes from a scan position, so that a register rewritten faster
+than one handshake no longer keeps the others out, CONTROL follows the words marked before its
+latest write, a lost set is sent again on any status word loaded after the last set was
+applied, and both held words load only out of their domain's reset. The flow times `presetn`
+against `pclk`, maps the pclk logic in an ABC run of its own, guides the ECO's local two-pin
+nets only, keeps the ECO's measured rounds when a later round fails, and balances the routed
+clocks toward a fixed target (9923ea9; the ECO of signoff-10's narrow revision had chased a
+later latest register every round and did not converge). The top-level make was stopped once
+the base was built, and the sign-off runs ran as `make signoff-run-base` and
+`make signoff-run-narrow` with `SIGNOFF_FLAGS=--record` in the same clone, the base's while
+the narrow revision was still in its ECO. The base gives `SIGNOFF PASS fonyod_mep: 28 passed`
+and the narrow revision `SIGNOFF PASS fonyod_mep_narrow: 29 passed`, its frozen check among
+them. The release bars (`signoff run --release`) were not run, and no release is declared,
+because items stay open in signoff/pending: at both levels tree
+pins over 150 ps (the base's worst is 343 ps at slow, the input of the window table's line
+repeater at the end of a 570 um hub net, the narrow revision's 282 ps at the power unit's
+subtree) and the clk insertion delay against its aim of 1.5 ns. `make clock-report` fails on
+those tree pins at both levels.
 
 Release 1.0 is commit 2628250, with release run signoff-8 (SIGNOFF PASS at both levels), and
 its columns give signoff-8's figures. Release 1.1 (the clock trees, runs/signoff_ninth.rst) was
-not declared, and its layouts are superseded by signoff-10's.
+not declared; its layouts and those of signoff-10 (runs/signoff_tenth.rst) are superseded by
+signoff-11's.
 
-| Target | Limit | Base (signoff-10) | Narrow (signoff-10) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
+| Target | Limit | Base (signoff-11) | Narrow (signoff-11) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
 |---|---|---|---|---|---|
-| clk setup at slow with OCV | slack >= 0, flow aims at +0.1 ns | +0.128 ns |  | +0.005 ns | +0.045 ns |
-| Hold, every mode and corner | slack >= 0 | +0.055 ns at fast |  | +0.051 ns | +0.059 ns |
-| Moments bit-exact, throughput, latency | every gate, 532 and 800 cycles | 12 of 12 runs pass on RTL and netlists, 390, 635 |  | 11 of 11 runs, 390, 635 | the same |
+| clk setup at slow with OCV | slack >= 0, flow aims at +0.1 ns | +0.121 ns | +0.072 ns | +0.005 ns | +0.045 ns |
+| Hold, every mode and corner | slack >= 0 | +0.059 ns at fast | +0.051 ns at fast | +0.051 ns | +0.059 ns |
+| Moments bit-exact, throughput, latency | every gate, 532 and 800 cycles | 12 of 12 runs pass on RTL and netlists, 390, 635 | 12 of 12 runs pass on RTL and netlists, 390, 635 | 11 of 11 runs, 390, 635 | the same |
 | Settings delivery and handshakes (own) | each word within 0.1 + 38 x 0.22 us, the set within 10 us of `rst_n`, no held word changes under a waiting receiver | run `traffic` and `make unit-handshake` pass | the same RTL | not tested (these cases failed on release 1.0's RTL) | |
-| clk register skew at slow (own) | at most 0.3 ns | 0.257 ns |  | 0.677 ns | 0.705 ns |
-| pclk register skew at slow (own) | at most 0.3 ns | 0.169 ns |  | 0.243 ns | 0.180 ns |
-| clk register insertion at slow (own) | aim 1.5 ns, well under 1.0's | 2.097 to 2.355 ns |  | 2.026 to 2.703 ns | 2.136 to 2.841 ns |
-| Worst tree-pin slew, slow / typical / fast (own) | 150 ps at every corner | 191 / 139 / 127 ps, 4 pins over at slow |  | 200 ps at slow, 20 pins over | |
-| Register clock-pin slew at typical (sign-off) | at most 150 ps | 79.1 ps |  | 55.8 ps | 45.9 ps |
-| Port register skew on clk at slow (sign-off) | at most 0.5 ns | 0.136 ns |  | 0.309 ns | 0.199 ns |
-| Clock-tree power at typical, sustained workload (own, from sign-off's list) | at most 14 mW | 12.57 mW |  | 27.2 mW | 27.9 mW |
-| Total power (sign-off) | at most 53 mW | 47.8 mW |  | 64.9 mW | 65.6 mW |
-| Cell area (sign-off), routed utilization (flow) | not above 1.0 | 1,398,937 um2, 62.6% |  | 1,466,570 um2, 65.0% | 1,479,580 um2, 72.0% |
-| Static IR drop | at most 3% per rail | 0.18% |  | 0.21% | 0.24% |
-| Electrical, routing, antennas, DRC, LVS | clean | pass |  | pass | pass |
+| clk register skew at slow (own) | at most 0.3 ns | 0.232 ns | 0.225 ns | 0.677 ns | 0.705 ns |
+| pclk register skew at slow (own) | at most 0.3 ns | 0.132 ns | 0.166 ns | 0.243 ns | 0.180 ns |
+| clk register insertion at slow (own) | aim 1.5 ns, well under 1.0's | 2.348 to 2.579 ns | 2.616 to 2.841 ns | 2.026 to 2.703 ns | 2.136 to 2.841 ns |
+| Worst tree-pin slew, slow / typical / fast (own) | 150 ps at every corner | 343 / 259 / 244 ps, 3 pins over at slow | 282 / 210 / 190 ps, 6 pins over at slow | 200 ps at slow, 20 pins over | |
+| Register clock-pin slew at typical (sign-off) | at most 150 ps | 80.9 ps | 106.2 ps | 55.8 ps | 45.9 ps |
+| Port register skew on clk at slow (sign-off) | at most 0.5 ns | 0.075 ns | 0.085 ns | 0.309 ns | 0.199 ns |
+| Clock-tree power at typical, sustained workload (own, from sign-off's list) | at most 14 mW | 13.68 mW | 13.93 mW | 27.2 mW | 27.9 mW |
+| Total power (sign-off) | at most 53 mW | 49.0 mW | 49.6 mW | 64.9 mW | 65.6 mW |
+| Cell area (sign-off), routed utilization (flow) | not above 1.0 | 1,406,590 um2, 62.9% | 1,415,490 um2, 69.5% | 1,466,570 um2, 65.0% | 1,479,580 um2, 72.0% |
+| Static IR drop | at most 3% per rail | 0.21% | 0.21% | 0.21% | 0.24% |
+| Electrical, routing, antennas, DRC, LVS | clean | pass | pass | pass | pass |
 | Die area | 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um | 1824.00 x 1538.46 um | the same | the same |
-| Netlist logic, ports and pin order against the base | kept | |  | | pass |
-| Pins against the base | only the east edge moves | |  | | pass |
+| Netlist logic, ports and pin order against the base | kept | | pass | | pass |
+| Pins against the base | only the east edge moves | | pass | | pass |
 
 The tree figures marked "own" come from the flow's clock report and measurement on the final
 layouts (`make clock-report`, `make measure-final`), the others from sign-off's record runs
@@ -72,10 +76,12 @@ layouts (`make clock-report`, `make measure-final`), the others from sign-off's 
 The clock trees are described in the specification's Clock trees section, and runs
 cts-15 to cts-21 (runs/clock_tree_second.rst) led to them.
 
-Against release 1.0, signoff-10's base closes the clk and pclk register skew at the slow
-corner, the clock-tree power and the total power, with less cell area and routed utilization.
-Open: 4 tree pins over 150 ps at the slow corner, on the lines of the trunk, and the insertion
-delay.
+Against release 1.0, signoff-11 closes the clk and pclk register skew at the slow corner, the
+clock-tree power and the total power at both levels, with less cell area. The narrow
+revision's tree power (13.93 mW) meets its 14 mW limit by 0.07 mW only, after 653 pads of the
+ECO's balance, so a rebuild whose routed skew comes out wider may miss it. Open at both levels:
+tree pins over 150 ps at every corner (a long hub net in the base, the power unit's subtree and
+the filter's split level in the narrow revision) and the insertion delay.
 
 ## What you need
 
