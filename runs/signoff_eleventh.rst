@@ -213,7 +213,12 @@ power unit's subtree inputs (``clock_tree_u_power_d_0/A`` 0.282 ns, ``d_1`` 0.25
 Not run or not checked
 ======================
 
-- ``signoff run --release`` was not run, so no release is declared for these layouts.
+- No release is declared for these layouts. ``signoff run signoff/fonyod_mep.toml --release``
+  and its narrow twin, each with an ``--out`` of its own, in the clone brought forward to
+  7f8580a (records and documents only after 9923ea9), gave ``SIGNOFF PASS fonyod_mep: 29
+  passed; not applicable: lock, frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS
+  fonyod_mep_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults``, the record
+  check (17 items) comparing runs/signoff.csv at both levels.
 - The top-level make was stopped once the base was built; its two build makes went on. The
   sign-off runs, the pin comparison and ``make power-classes`` ran as their own make targets in
   the clone afterwards, the base's record run beside the narrow revision's ECO.

@@ -37,12 +37,15 @@ the base was built, and the sign-off runs ran as `make signoff-run-base` and
 `make signoff-run-narrow` with `SIGNOFF_FLAGS=--record` in the same clone, the base's while
 the narrow revision was still in its ECO. The base gives `SIGNOFF PASS fonyod_mep: 28 passed`
 and the narrow revision `SIGNOFF PASS fonyod_mep_narrow: 29 passed`, its frozen check among
-them. The release bars (`signoff run --release`) were not run, and no release is declared,
-because items stay open in signoff/pending: at both levels tree
-pins over 150 ps (the base's worst is 343 ps at slow, the input of the window table's line
-repeater at the end of a 570 um hub net, the narrow revision's 282 ps at the power unit's
-subtree) and the clk insertion delay against its aim of 1.5 ns. `make clock-report` fails on
-those tree pins at both levels.
+them. `signoff run --release` on the same layouts, in the same clone at commit 7f8580a, gives
+`SIGNOFF PASS fonyod_mep: 29 passed` and `SIGNOFF PASS fonyod_mep_narrow: 30 passed`, its
+record check comparing runs/signoff.csv. No release is declared: the run was not one
+`make signoff` from a clean clone to its end, as said above, and the project's own items stay
+open in signoff/pending, at both levels tree pins
+over 150 ps (the base's worst is 343 ps at slow, the input of the window table's line repeater
+at the end of a 570 um hub net, the narrow revision's 282 ps at the power unit's subtree) and
+the clk insertion delay against its aim of 1.5 ns. `make clock-report` fails on those tree pins
+at both levels.
 
 Release 1.0 is commit 2628250, with release run signoff-8 (SIGNOFF PASS at both levels), and
 its columns give signoff-8's figures. Release 1.1 (the clock trees, runs/signoff_ninth.rst) was
@@ -116,7 +119,9 @@ also print the flow's estimate of the clock-tree power at the typical corner
 (`logs/6_tree_power.log`, `logs/7_tree_power.log`). `THREADS` (default 4) sets the thread count of
 every OpenROAD run. Placement has not repeated even on one machine at a fixed count: signoff-9's
 clone placed the base at -0.034 ns, where a clone of 45f6747 an hour earlier, whose placement
-scripts and settings differ only in clock-tree lines, placed it at -0.278 ns.
+scripts and settings differ only in clock-tree lines, placed it at -0.278 ns, and signoff-11
+placed the base at -0.148 ns from the same synthesized netlist and scan database, file for file,
+as signoff-10's, which placed at -0.015 ns at the same count of 7.
 
 ## Layout of the repository
 
