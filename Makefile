@@ -49,7 +49,7 @@ scan_inputs = $(HASH)/floorplan.sha1 flow/scripts/scan.tcl
 pdn_inputs = $(HASH)/scan.sha1 flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl
 timing_scripts = flow/scripts/corners.tcl flow/scripts/constraints.tcl flow/scripts/wire_rc.tcl
 place_inputs = $(HASH)/pdn.sha1 flow/scripts/wire_rc.tcl flow/scripts/place.tcl flow/scripts/place_repair.tcl flow/scripts/sram_pins.tcl flow/scripts/stitch.tcl flow/scripts/check_supplies.tcl flow/scripts/constraints.tcl
-cts_inputs = $(HASH)/place.sha1 flow/scripts/cts.tcl flow/scripts/clock_tree.tcl flow/scripts/sram_clock.tcl \
+cts_inputs = $(HASH)/place.sha1 flow/scripts/cts.tcl flow/scripts/clock_tree.tcl flow/scripts/tree_slews.tcl flow/scripts/sram_clock.tcl \
   flow/scripts/clock_report.tcl flow/scripts/tree_power.tcl $(timing_scripts)
 grt_inputs = $(HASH)/cts.sha1 flow/scripts/grt.tcl flow/scripts/tree_power.tcl $(timing_scripts)
 route_inputs = $(HASH)/grt.sha1 flow/scripts/drt.tcl

@@ -111,6 +111,18 @@ set tree_pad_delay 0.105
 set tree_pad_overshoot 0.015
 # Sign-off slew limit at register clock pins, in ns, for the clock report
 set clock_slew_limit 0.15
+# Slew at the slow corner, in ns, on the tree stage's global routes, above
+# which a tree pin's driver is sized up, split or repeated
+# (feed_tree_pins), and the higher limit at register clock pins. On
+# signoff-11's global routes the pins that the extracted
+# layouts showed over 0.15 ns read 0.65 to 0.75 of their extracted slew
+# (clock_tree_u_window_table_line_1/A 0.230 against 0.343 ns,
+# clock_tree_u_power_d_0/A 0.181 against 0.282 ns), so 0.10 ns there stands
+# for about 0.14 ns extracted. Register pins read alike in both.
+set tree_route_slew 0.10
+set tree_route_register_slew 0.12
+# Rounds of global routing and repair of the slow tree pins at the tree stage
+set tree_repeat_passes 3
 # Toggle rates of the gated clocks relative to their clock, from the
 # gate-level activity of the sustained workload in release run signoff-8,
 # for the flow's tree power estimate

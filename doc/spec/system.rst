@@ -158,6 +158,21 @@ Tree nets are routed on Metal4 and Metal5, whose resistance is about a quarter o
 layers', so that the long upper nets of a domain add little delay and little difference between
 branches.
 
+The load budgets hold only where a net is routed as its placement shows it. Where the router
+must go round an SRAM, or through the crowded channel between two, a branch can run more than
+twice its distance from the driver, and a net whose driver is already an ``sg13g2_buf_16`` then
+keeps a slew far over the budget. Once the trees stand, before the balance, the tree stage
+therefore routes the whole layout globally and reads the slew at every clock pin on those
+routes. A tree pin over 0.10 ns at the slow corner (0.12 ns at a register clock pin) gets the
+next larger driver. A driver that is already an ``sg13g2_buf_16`` shares its loads with a second
+``sg13g2_buf_16`` beside it on the same input, each taking the half of the loads on its side, so
+that each drives half of the wire and no buffer level is added; a pin that is such a driver's
+only load gets an ``sg13g2_buf_16`` repeater halfway between the two. The global routes read
+0.65 to 0.75 of the extracted slew on such pins, so 0.10 ns there stands for about 0.14 ns on
+the routed layout. Three such passes are made, each legalized and routed again, and a fourth
+routing reports what is left; the routing stage then routes the layout from the start. The
+balance that follows delays the other branches to match.
+
 After the trees are built, they are balanced by delay alone. Every node whose latest register
 arrives early is delayed by whole ``sg13g2_buf_2`` pad buffers (about 0.105 ns each at the slow
 corner) in front of its input, counted down so that it never passes the clock's latest register.
@@ -177,8 +192,11 @@ later than the target by half a pad or more gives back pads from the chain in fr
 that a pad whose routed delay exceeds the step is corrected in the next round instead of
 setting a later target. Pad buffers are not nodes of their own and do not count as levels.
 Where a tree pin's slew exceeds 0.14 ns at the slow corner, the round sizes up the tree buffer
-that drives it. The round legalizes and routes the changes with its other repairs, and the next
-round measures the result.
+that drives it, or, behind a buffer of the largest size, splits the driver's loads or repeats
+the pin as the tree stage does. The round legalizes and routes the changes with its other repairs, and the next
+round measures the result. Each round counts the clock pins over 150 ps on its input, and of
+the measured layouts that meet setup and hold alike, the one with the fewest electrical
+violations and then the fewest such clock pins becomes the final layout.
 
 The SRAM clock pins are not balanced against the registers. Each SRAM is taken off its clock net
 before the tree is built, and is hung back on it before the balance, so that the balance sees its

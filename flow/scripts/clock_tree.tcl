@@ -593,3 +593,192 @@ proc report_tree {file} {
     error "cts: a clock net drives $most loads, over the fanout limit of 8"
   }
 }
+
+# List the clock input pins whose slew at the slow corner is over a limit,
+# as {iterm slew register}, with the limit for register clock pins apart
+proc slow_tree_pins {limit register_limit} {
+  set slow {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set register [regexp {^sg13g2_(s?df|dll)} [get_property [$pin instance] ref_name]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= ($register ? $register_limit : $limit)} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lappend slow [list [$inst findITerm [get_property $pin lib_pin_name]] $slew $register]
+  }
+  return [lsort -real -decreasing -index 1 $slow]
+}
+
+# Choose how to feed a slow tree pin faster, as {remedy driver}. Its
+# driver, a tree buffer, is sized up to the next buffer where one exists
+# (size). A buffer of the largest size shares its loads with a second one
+# beside it (split), so that each drives half of the wire and no stage is
+# added. A pin that is its largest driver's only load gets a repeater
+# halfway between the two (repeat). The remedy is empty where none applies:
+# a driver that is no tree buffer, or a pad's only load.
+proc tree_pin_remedy {iterm} {
+  set ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set driver ""
+  set loads 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } elseif {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || ![regexp {^(clock_tree_|sram_clock_buffer_)} [$driver getName]]} {
+    return [list "" $driver]
+  }
+  set index [lsearch -exact $ladder [[$driver getMaster] getName]]
+  if {$index < 0} {
+    return [list "" $driver]
+  }
+  if {$index < [llength $ladder] - 1} {
+    return [list size $driver]
+  }
+  if {$loads > 1} {
+    return [list split $driver]
+  }
+  if {[string match clock_tree_pad_* [$driver getName]]} {
+    return [list "" $driver]
+  }
+  return [list repeat $driver]
+}
+
+# Feed the slow tree pins, given as iterms, by their remedies
+# (tree_pin_remedy), each driver once, and return the counts by remedy.
+# The repeaters are inserted first: insert_buffer stops with EST-0104
+# (inconsistent parasitics state) behind the edits that sizing and
+# splitting leave. A repeater stands halfway between the driver and the
+# pin's cell and is the largest buffer. A split puts a buffer of the
+# driver's cell beside it, on the driver's input, and moves to it the half
+# of the loads that split_groups gives by location.
+proc feed_tree_pins {iterms prefix} {
+  set ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set block [ord::get_db_block]
+  set plans {}
+  set drivers [dict create]
+  set counts [dict create size 0 split 0 repeat 0 shared 0 none 0]
+  foreach iterm $iterms {
+    lassign [tree_pin_remedy $iterm] remedy driver
+    if {$remedy eq ""} {
+      dict incr counts none
+    } elseif {$remedy ne "repeat" && [dict exists $drivers [$driver getName]]} {
+      dict incr counts shared
+    } else {
+      dict set drivers [$driver getName] 1
+      lappend plans [list $remedy $iterm [$driver getName]]
+    }
+  }
+  foreach remedies {repeat {size split}} {
+    foreach plan $plans {
+      lassign $plan remedy iterm driver_name
+      if {$remedy ni $remedies} {
+        continue
+      }
+      dict incr counts $remedy
+      set driver [$block findInst $driver_name]
+      set cell [[$driver getMaster] getName]
+      set index [incr ::tree_feed_count]
+      set name ${prefix}_$index
+      if {$remedy eq "size"} {
+        set larger [lindex $ladder [expr {[lsearch -exact $ladder $cell] + 1}]]
+        replace_cell $driver_name $larger
+        puts "feed: $driver_name sized from $cell to $larger"
+      } elseif {$remedy eq "repeat"} {
+        set load_inst [$iterm getInst]
+        lassign [inst_centre $driver] driver_x driver_y
+        lassign [inst_centre $load_inst] load_x load_y
+        lassign [tree_point [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] x y
+        set pin_name "[$load_inst getName]/[[$iterm getMTerm] getName]"
+        insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $pin_name] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name $name -net_name ${name}_net
+        [$iterm getNet] setSigType CLOCK
+        puts "feed: [[$iterm getNet] getName] repeats $driver_name to $pin_name"
+      } else {
+        set net [[$driver findITerm X] getNet]
+        set points {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend points [list $load {*}[inst_centre [$load getInst]]]
+          }
+        }
+        lassign [split_groups $points 2] kept moved
+        set master [$driver getMaster]
+        set clone [odb::dbInst_create $block $master $name]
+        lassign [inst_centre $driver] x y
+        $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $clone setPlacementStatus PLACED
+        set clone_net [odb::dbNet_create $block ${name}_net]
+        $clone_net setSigType CLOCK
+        [$clone findITerm X] connect $clone_net
+        [$clone findITerm A] connect [[$driver findITerm A] getNet]
+        foreach point $moved {
+          set load [lindex $point 0]
+          $load disconnect
+          $load connect $clone_net
+        }
+        puts "feed: $name splits [llength $moved] of [llength $points] loads off $driver_name"
+      }
+    }
+  }
+  return $counts
+}
+
+# Feed every tree pin whose slew on the global routes would exceed the
+# limit, before the balancing, which then delays the other branches to
+# match. The placement estimate cannot show these pins: on signoff-11's
+# layouts it gave clock_tree_u_window_table_line_1/A 0.087 ns, where the
+# extracted wires gave 0.343 ns, because that branch of the hub net
+# clock_tree_clk_hub_0_net, 645 um from its driver, was routed over
+# 1,520 um round the SRAM dwell1 and the channel above it. The global
+# routes take such detours. Each pass writes the layout, routes it
+# globally in a session of its own (tree_slews.tcl), sizes up or repeats
+# ahead of the pins that it lists (feed_tree_pins) and legalizes, and a last
+# routing lists what is left. The routing stage routes the layout again
+# from the start.
+proc feed_slow_tree_pins {} {
+  global tree_route_slew tree_route_register_slew tree_repeat_passes
+  set block [ord::get_db_block]
+  set db_file $::env(BUILD_DIR)/6_cts_tree_slews.odb
+  set list_file $::env(BUILD_DIR)/reports/cts_tree_slews.txt
+  set ::tree_feed_count 0
+  for {set pass 1} {1} {incr pass} {
+    write_db $db_file
+    file delete $list_file
+    set ::env(TREE_SLEW_DB) $db_file
+    set ::env(TREE_SLEW_LIST) $list_file
+    exec openroad -exit -no_splash -threads $::env(THREADS) $::env(FLOW_DIR)/scripts/tree_slews.tcl \
+      >& $::env(BUILD_DIR)/reports/cts_tree_slews_$pass.log
+    set channel [open $list_file]
+    set slow [lmap line [split [string trim [read $channel]] "\n"] {expr {$line eq "" ? [continue] : $line}}]
+    close $channel
+    set worst [expr {[llength $slow] ? [lindex $slow 0 2] : 0.0}]
+    puts "cts: routing pass $pass, [llength $slow] clock pins over [format %.3f $tree_route_slew] ns ([format %.3f $tree_route_register_slew] ns at registers) on the global routes, worst [format %.3f $worst] ns"
+    if {![llength $slow] || $pass > $tree_repeat_passes} {
+      break
+    }
+    # Estimate afresh before the edits: the legalization moved cells, and
+    # insert_buffer stops on the parasitics that it left invalid (EST-0104)
+    estimate_parasitics -placement
+    set iterms {}
+    foreach entry $slow {
+      lassign $entry inst_name pin_name slew register
+      lappend iterms [[$block findInst $inst_name] findITerm $pin_name]
+      puts "cts: $inst_name/$pin_name at [format %.3f $slew] ns"
+    }
+    set counts [feed_tree_pins $iterms clock_tree_feed_cts$pass]
+    puts "cts: routing pass $pass, [dict get $counts size] drivers sized up, [dict get $counts split] split, [dict get $counts repeat] repeaters, [dict get $counts shared] pins behind a driver already fed, [dict get $counts none] pins without a remedy"
+    detailed_placement
+  }
+  foreach entry $slow {
+    puts "cts: left over the limit: [lindex $entry 0]/[lindex $entry 1] [format %.3f [lindex $entry 2]] ns"
+  }
+  file delete $db_file
+}

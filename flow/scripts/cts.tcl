@@ -50,6 +50,10 @@ source $::env(FLOW_DIR)/scripts/constraints.tcl
 attach_sram_clocks $sram_clocks $sram_clock_lead $tree_balanced_spread
 detailed_placement
 
+# Size up, split or repeat the driver of every tree pin whose slew on the
+# global routes would be over the limit
+feed_slow_tree_pins
+
 # Delay the early domains and subtrees to the latest register
 set ::tree_pad_count 0
 balance_clock clk $clk_entries

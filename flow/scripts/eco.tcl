@@ -63,7 +63,8 @@ puts "eco: round $round, before, $electrical slew, capacitance and fanout violat
 # spreads more than eco_clock_skew (in ns), the round balances that clock
 # again toward its target (balance_routed_clock), and where a tree pin's
 # slew at the slow corner exceeds eco_clock_slew, it sizes up the pin's
-# driver if a larger cell exists. The pads' routed delays differ from
+# driver if a larger cell exists, or else splits the driver's loads with a
+# second buffer or repeats the pin (feed_tree_pins). The pads' routed delays differ from
 # tree_pad_delay, so a round leaves some skew, and the limit stays 30 ps
 # under the own check's 0.3 ns rather than at the tree stage's aim.
 set eco_clock_skew 0.27
@@ -71,7 +72,8 @@ set eco_clock_slew 0.14
 source $::env(FLOW_DIR)/scripts/clock_tree.tcl
 
 # Find the domain entries of a built clock: the clock gates and the ungated
-# root below its trunk, hubs, lines and pads
+# root below its trunk, hubs, lines, pads and the buffers that feed slow
+# pins there (feed_tree_pins)
 proc clock_entries {clock} {
   global clock_gate_cell
   set block [ord::get_db_block]
@@ -90,7 +92,7 @@ proc clock_entries {clock} {
         lappend entries $iterm
       } elseif {$name eq "clock_tree_${clock}_ungated_root"} {
         lappend entries $iterm
-      } elseif {[regexp {^clock_tree_(pad_|.*_(pin|trunk_\d+|hub_\d+|line_\d+)$)} $name]} {
+      } elseif {[regexp {^clock_tree_(pad_|feed_|.*_(pin|trunk_\d+|hub_\d+|line_\d+)$)} $name]} {
         lappend queue [[$inst findITerm X] getNet]
       }
     }
@@ -289,25 +291,6 @@ proc clock_register_skew {clock} {
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
-# List the tree buffers that drive a clock pin whose slew at the slow corner
-# exceeds the limit
-proc slow_clock_drivers {limit} {
-  set drivers {}
-  foreach pin [get_pins -hierarchical *] {
-    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    if {[get_property $pin slew_max] <= $limit} {
-      continue
-    }
-    set driver [get_full_name [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]]
-    if {[regexp {^(clock_tree_|sram_clock_buffer_)} $driver] && $driver ni $drivers} {
-      lappend drivers $driver
-    }
-  }
-  return $drivers
-}
-
 # A clock is balanced only where its own registers spread more than the
 # limit
 set skews {}
@@ -320,26 +303,33 @@ foreach clock {clk pclk} {
   }
 }
 set skew [tcl::mathfunc::max {*}$skews]
-set slow_clock_drivers [slow_clock_drivers $eco_clock_slew]
-set larger_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set resizable [lmap driver $slow_clock_drivers {
-  expr {[dict exists $larger_cells [get_property [get_cells $driver] ref_name]] ? $driver : [continue]}
-}]
+# The tree pins over eco_clock_slew, and those of them that a larger driver
+# can feed by sizing, splitting or repeating (tree_pin_remedy)
+set slow_pins [slow_tree_pins $eco_clock_slew $eco_clock_slew]
+set fed_pins {}
+foreach entry $slow_pins {
+  lassign [tree_pin_remedy [lindex $entry 0]] remedy driver
+  if {$remedy ne ""} {
+    set iterm [lindex $entry 0]
+    lappend fed_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$driver getName]]
+  }
+}
+set clock_over [llength [slow_tree_pins $clock_slew_limit $clock_slew_limit]]
 set clock_balance [expr {[llength $balanced_clocks] > 0}]
-set clock_work [expr {$clock_balance || [llength $resizable]}]
-puts "eco: round $round, before, register skew clk [format %.3f [lindex $skews 0]] ns, pclk [format %.3f [lindex $skews 1]] ns, [llength $slow_clock_drivers] tree drivers over [format %.3f $eco_clock_slew] ns of clock slew, [llength $resizable] of them with a larger cell"
+set clock_work [expr {$clock_balance || [llength $fed_pins]}]
+puts "eco: round $round, before, register skew clk [format %.3f [lindex $skews 0]] ns, pclk [format %.3f [lindex $skews 1]] ns, [llength $slow_pins] tree pins over [format %.3f $eco_clock_slew] ns of clock slew, [llength $fed_pins] of them with a remedy, $clock_over over the limit of [format %.3f $clock_slew_limit] ns"
 set clock_figures [open $reports/eco_${round}_clock.txt w]
 puts $clock_figures $skew
 close $clock_figures
 
 # Stop when a round gained nothing on the last round's extracted figures
 set figures [open $reports/eco_${round}_figures.txt w]
-puts $figures "$setup_worst $hold_worst $electrical"
+puts $figures "$setup_worst $hold_worst $electrical $clock_over"
 close $figures
 set stalled 0
 if {$round > 1} {
   set last [open $reports/eco_[expr {$round - 1}]_figures.txt]
-  lassign [read $last] last_setup last_hold last_electrical
+  lassign [read $last] last_setup last_hold last_electrical last_clock_over
   close $last
   # The figures are in seconds: a round gains when it moves setup or hold
   # by 5 ps or removes an electrical violation. Up to eco-5 the margin was
@@ -349,7 +339,7 @@ if {$round > 1} {
   set last_skew [string trim [read $last]]
   close $last
   if {$setup_worst < $last_setup + 5e-12 && $hold_worst < $last_hold + 5e-12 && $electrical >= $last_electrical &&
-      $skew > $last_skew - 0.005} {
+      $clock_over >= $last_clock_over && $skew > $last_skew - 0.005} {
     set stalled 1
   }
 }
@@ -385,19 +375,31 @@ if {$setup_worst >= $setup_margin * 1e-9 && $hold_worst >= 0.0 && $electrical ==
   }
 
   # Balance the clocks again on the extracted wires, with whole pads from
-  # the latest register, and size up each tree buffer that drives a clock
-  # pin over the slew limit
+  # the latest register, and feed each tree pin over the slew limit
   if {$clock_balance} {
     foreach clock $balanced_clocks {
       balance_routed_clock $clock
     }
   }
-  foreach driver $resizable {
-    set cell [get_property [get_cells $driver] ref_name]
-    set larger [dict get $larger_cells $cell]
-    replace_cell $driver $larger
-    puts "eco: $driver sized from $cell to $larger for its clock slew"
+  # A pin that the balance has just given a pad is fed by the pad, beside
+  # it, and a pin whose cell the balance took out is gone: both are left to
+  # the next round's measurement
+  set ::tree_feed_count 0
+  set iterms {}
+  foreach entry $fed_pins {
+    lassign $entry inst_name pin_name driver
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    lassign [tree_pin_remedy $iterm] remedy now
+    if {$now ne "" && [$now getName] eq $driver} {
+      lappend iterms $iterm
+    }
   }
+  set counts [feed_tree_pins $iterms clock_tree_feed_eco$round]
+  puts "eco: [dict get $counts size] tree drivers sized up, [dict get $counts split] split, [dict get $counts repeat] repeaters for their clock slew"
 
   # Repair slew, capacitance and fanout on the extracted wires. Without a
   # wire length limit here, because on the routed wires that limit put weak
