@@ -531,9 +531,24 @@ proc balance_clock {clock entries} {
     detailed_placement
   }
   estimate_parasitics -placement
+  set reached 0
   foreach entry $entries {
     lassign [domain_arrivals [lindex $entry 1]] early mean late
     puts "cts: $clock [lindex $entry 0] registers at [format %.3f $early] to [format %.3f $late] ns"
+    incr reached [llength [domain_registers [lindex $entry 1]]]
+  }
+
+  # Every register of the clock must lie below one of its entries, or the
+  # balance has passed it by
+  set registers 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[sta::is_clock $pin] && [regexp {^sg13g2_(s?df|dll)} [get_property [$pin instance] ref_name]] &&
+        [get_full_name [get_property $pin clocks]] eq $clock} {
+      incr registers
+    }
+  }
+  if {$reached != $registers} {
+    error "cts: $clock clocks $registers registers, of which its domain entries reach $reached"
   }
 }
 
@@ -617,9 +632,12 @@ proc slow_tree_pins {limit register_limit} {
 # driver, a tree buffer, is sized up to the next buffer where one exists
 # (size). A buffer of the largest size shares its loads with a second one
 # beside it (split), so that each drives half of the wire and no stage is
-# added. A pin that is its largest driver's only load gets a repeater
-# halfway between the two (repeat). The remedy is empty where none applies:
-# a driver that is no tree buffer, or a pad's only load.
+# added. A pin that is its largest driver's only load, or a load of an
+# ungated root, gets a repeater halfway between the two (repeat): the
+# ungated root is its domain's entry, and a second root beside it would
+# hang its half of the domain outside the balance (in the first build of
+# this step, 154 clk registers 0.8 ns early). The remedy is empty where
+# none applies: a driver that is no tree buffer, or a pad's only load.
 proc tree_pin_remedy {iterm} {
   set ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set driver ""
@@ -641,7 +659,7 @@ proc tree_pin_remedy {iterm} {
   if {$index < [llength $ladder] - 1} {
     return [list size $driver]
   }
-  if {$loads > 1} {
+  if {$loads > 1 && ![regexp {_ungated_root$} [$driver getName]]} {
     return [list split $driver]
   }
   if {[string match clock_tree_pad_* [$driver getName]]} {
