@@ -632,8 +632,9 @@ proc slow_tree_pins {limit register_limit} {
 # driver, a tree buffer, is sized up to the next buffer where one exists
 # (size). A buffer of the largest size shares its loads with a second one
 # beside it (split), so that each drives half of the wire and no stage is
-# added. A pin that is its largest driver's only load, or a load of an
-# ungated root, gets a repeater halfway between the two (repeat): the
+# added. A pin that is its largest driver's only load, a load of a driver
+# whose input net already holds the kit's fanout limit of eight loads, or a
+# load of an ungated root, gets a repeater halfway between the two (repeat): the
 # ungated root is its domain's entry, and a second root beside it would
 # hang its half of the domain outside the balance (in the first build of
 # this step, 154 clk registers 0.8 ns early). The remedy is empty where
@@ -659,7 +660,13 @@ proc tree_pin_remedy {iterm} {
   if {$index < [llength $ladder] - 1} {
     return [list size $driver]
   }
-  if {$loads > 1 && ![regexp {_ungated_root$} [$driver getName]]} {
+  set siblings 0
+  foreach other [[[$driver findITerm A] getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      incr siblings
+    }
+  }
+  if {$loads > 1 && $siblings < 8 && ![regexp {_ungated_root$} [$driver getName]]} {
     return [list split $driver]
   }
   if {[string match clock_tree_pad_* [$driver getName]]} {
@@ -720,6 +727,20 @@ proc feed_tree_pins {iterms prefix} {
         [$iterm getNet] setSigType CLOCK
         puts "feed: [[$iterm getNet] getName] repeats $driver_name to $pin_name"
       } else {
+        # A split earlier in this pass may have filled the input net
+        set input_net [[$driver findITerm A] getNet]
+        set siblings 0
+        foreach other [$input_net getITerms] {
+          if {[$other isInputSignal]} {
+            incr siblings
+          }
+        }
+        if {$siblings >= 8} {
+          dict incr counts split -1
+          dict incr counts none
+          puts "feed: $driver_name not split, its input net holds eight loads"
+          continue
+        }
         set net [[$driver findITerm X] getNet]
         set points {}
         foreach load [$net getITerms] {
@@ -736,7 +757,7 @@ proc feed_tree_pins {iterms prefix} {
         set clone_net [odb::dbNet_create $block ${name}_net]
         $clone_net setSigType CLOCK
         [$clone findITerm X] connect $clone_net
-        [$clone findITerm A] connect [[$driver findITerm A] getNet]
+        [$clone findITerm A] connect $input_net
         foreach point $moved {
           set load [lindex $point 0]
           $load disconnect
