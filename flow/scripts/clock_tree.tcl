@@ -638,7 +638,9 @@ proc slow_tree_pins {limit register_limit} {
 # ungated root is its domain's entry, and a second root beside it would
 # hang its half of the domain outside the balance (in the first build of
 # this step, 154 clk registers 0.8 ns early). The remedy is empty where
-# none applies: a driver that is no tree buffer, or a pad's only load.
+# none applies: a driver that is no tree buffer, a pad's load, or a
+# register clock pin that only a repeater could feed, since a repeater in
+# front of one register would set it apart from the rest of its leaf.
 proc tree_pin_remedy {iterm} {
   set ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set driver ""
@@ -669,7 +671,8 @@ proc tree_pin_remedy {iterm} {
   if {$loads > 1 && $siblings < 8 && ![regexp {_ungated_root$} [$driver getName]]} {
     return [list split $driver]
   }
-  if {[string match clock_tree_pad_* [$driver getName]]} {
+  if {[string match clock_tree_pad_* [$driver getName]] ||
+      [regexp {^sg13g2_(s?df|dll)} [[[$iterm getInst] getMaster] getName]]} {
     return [list "" $driver]
   }
   return [list repeat $driver]
