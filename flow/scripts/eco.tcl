@@ -70,6 +70,8 @@ puts "eco: round $round, before, $electrical slew, capacitance and fanout violat
 set eco_clock_skew 0.27
 set eco_clock_slew 0.14
 source $::env(FLOW_DIR)/scripts/clock_tree.tcl
+# Repeaters, like the tree stage's cells, stay out of the macros' halos
+set ::tree_keepout_boxes [tree_keepouts]
 
 # Find the domain entries of a built clock: the clock gates and the ungated
 # root below its trunk, hubs, lines, pads and the buffers that feed slow
