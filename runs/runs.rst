@@ -672,6 +672,48 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - 76,287 (sign-off's synth_cells)
      - see runs/signoff.csv
+   * - cts-22
+     - as signoff-11, tree stage with series repeaters on the global routes' slow pins, on
+       signoff-11's narrow placement (scratch)
+     - tree stage
+     - not read
+     - not read
+     - -0.847 before repair
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - cts-23
+     - as cts-22, with the split of largest drivers, both revisions (scratch)
+     - tree stage
+     - -0.230 (base), +0.059 (narrow)
+     - not read
+     - +0.273, +0.279
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - signoff-12
+     - 367b92d RTL and flow, clean clone at 7 threads, one make signoff
+     - routed; the first ECO round stopped (keep-out boxes unset), no final layout
+     - +0.090 (extracted, routed)
+     - 0
+     - +0.051 (extracted, routed, fast)
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - not read
+   * - signoff-12, narrow
+     - as signoff-12, narrow outline
+     - ECO, GDS, views, own checks and the sign-off record run (frozen check failed on the
+       missing base)
+     - +0.101 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - 1,413,050 (sign-off's cell area)
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -706,3 +748,4 @@ Records
 - signoff-9: `signoff_ninth.rst`
 - synth-1 to synth-3, signoff-10: `signoff_tenth.rst`
 - eco-7, signoff-11: `signoff_eleventh.rst`
+- cts-22, cts-23, signoff-12: `signoff_twelfth.rst`

@@ -19,6 +19,18 @@ with the edge.*
 
 ## Targets and results
 
+The flow has changed since the layouts below. The tree stage now routes the layout globally once
+the trees stand and sizes up, splits or repeats the driver of every clock pin whose slew on
+those routes would exceed the limit, and the ECO feeds its slow tree pins in the same way
+(specification, Clock trees). The first release run of that flow, signoff-12
+(runs/signoff_twelfth.rst, one `make signoff` in a clean clone of commit 367b92d), did not
+finish the base: its first ECO round stopped on a fault that commit dd984b4 mends, so the base
+has no final layout and neither revision is signed off by that run. Its narrow revision reached
+a worst tree-pin slew of 135, 95 and 86 ps at slow, typical and fast (none over 150 ps, against
+282, 210 and 190 ps in signoff-11) and a latest clk register at 2.721 ns, with SIGNOFF FAIL on
+the frozen check alone (the missing base layout), but its tree draws 14.13 mW, over the 14 mW
+limit. No layout of the current flow is signed off; the table gives signoff-11's.
+
 The layouts below are those of run signoff-11 (runs/signoff_eleventh.rst), built by
 `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of commit 8d731e8 on this
 machine, whose clone was brought forward to commit 9923ea9 while the base was being routed,
