@@ -173,6 +173,31 @@ The ECO never set the keep-out boxes that ``tree_point`` reads, and the narrow r
 had not repeated. A failed first round ends the build, so the base had no final layout, and
 its sign-off run failed on every check that reads one. Commit dd984b4 sets the boxes in the ECO.
 
+Base continued (eco-9)
+======================
+
+In a clone of dd984b4 with a copy of signoff-12's base build folder (scratch, not a record), make
+reran only the ECO and what follows it. Its rounds::
+
+   eco: round 1, before, register skew clk 0.415 ns, pclk 0.158 ns, 4 tree pins over 0.140 ns of clock slew, 4 of them with a remedy, 1 over the limit of 0.150 ns
+   eco: 0 tree drivers sized up, 1 split, 1 repeaters for their clock slew
+   eco: round 2, before, slow corner, setup 0.036 ns (tns 0.000), hold 0.107 ns
+   eco: round 2, before, register skew clk 0.301 ns, pclk 0.157 ns, 0 tree pins over 0.140 ns of clock slew, 0 of them with a remedy, 0 over the limit of 0.150 ns
+   eco: round 3, before, slow corner, setup 0.125 ns (tns 0.000), hold 0.143 ns
+   eco: round 3, before, register skew clk 0.209 ns, pclk 0.157 ns, 1 tree pins over 0.140 ns of clock slew, 1 of them with a remedy, 0 over the limit of 0.150 ns
+   eco: round 4, before, register skew clk 0.270 ns, pclk 0.157 ns, 0 tree pins over 0.140 ns of clock slew, 0 of them with a remedy, 0 over the limit of 0.150 ns
+   eco: final layout eco_2, after round 4 (stalled)
+
+Round 4's input held -0.002 ns at fast, so ``eco_best.py`` chose round 2's layout (+0.125 ns,
++0.005 ns at fast by the flow's own timing). ``make clock-report`` passed on it: worst tree pin
+0.140, 0.096 and 0.086 ns at slow, typical and fast (``clock_tree_pad_42114540/A``), none over
+0.150 ns; clk registers at 2.389 to 2.598 ns, skew 0.209 ns. The floorplan check, the
+project's own checks (scan shift, unknown outputs after reset, measurements, TopMetal2, clock
+report) and the views' check passed. Its full sign-off run was not made. ``signoff run
+signoff/fonyod_mep.toml --only power`` (own ``--out``) gave 49.76 mW, and ``power_classes.py`` on
+its list 14.534 mW in the tree, over the 14 mW limit (signoff-11's base: 13.676 mW): 0.703 mW in
+the 23 buffers that the feeding added, 2.447 mW in 1,328 pads.
+
 Figures
 =======
 
@@ -181,36 +206,45 @@ Figures
 
    * - Figure (slow corner unless named)
      - signoff-12 narrow
+     - eco-9 base (scratch)
      - signoff-11 narrow
      - signoff-11 base
    * - setup, hold at fast (ns, sign-off)
      - +0.101, +0.051
+     - +0.125, +0.005 (flow's timing)
      - +0.072, +0.051
      - +0.121, +0.059
    * - worst tree-pin slew, slow / typical / fast (ns, make clock-report)
      - 0.135 / 0.095 / 0.086, none over 0.150
+     - 0.140 / 0.096 / 0.086, none over
      - 0.282 / 0.210 / 0.190, 6 over at slow
      - 0.343 / 0.259 / 0.244, 3 over at slow
    * - clk register insertion and skew (ns, flow)
      - 2.500 to 2.721, 0.222
+     - 2.389 to 2.598, 0.209
      - 2.616 to 2.841, 0.225
      - 2.348 to 2.579, 0.232
    * - pclk register skew (ns, flow)
      - 0.165
+     - 0.157
      - 0.166
      - 0.132
    * - tree buffers, total power at typical (mW, power classes of the record run's list)
      - 14.128, 49.831
+     - 14.534, 49.760 (``--only power``)
      - 13.927, 49.610
      - 13.676, 48.978
    * - cell area (um2, sign-off), routed utilization
      - 1,413,050, 69.4%
+     - not read, 62.8%
      - 1,415,490, 69.5%
      - 1,406,590, 62.9%
 
-The narrow revision meets the tree-pin slew at every corner and its latest clk register
-(2.721 ns) is earlier than signoff-11's 2.841 ns and signoff-9's 2.819 ns, but its tree power is
-0.128 mW over the limit.
+Both layouts meet the tree-pin slew at every corner, and the narrow revision's latest clk
+register (2.721 ns) is earlier than signoff-11's 2.841 ns and signoff-9's 2.819 ns, but the tree
+power is over the limit in both: by 0.128 mW in the narrow revision and by 0.534 mW in the base.
+The feed buffers copy their driver's ``sg13g2_buf_16`` and most stand on full-rate nets (trunk,
+hubs, lines and the ungated domain), where one costs about 30 uW.
 
 Not run or not checked
 ======================
@@ -223,5 +257,5 @@ Not run or not checked
   remedy at the tree stage or in the ECO (``u_dwell.bank0_address[6]`` 0.158 ns on the global
   routes).
 - The routed clk skew (0.415 and 0.434 ns) again took the ECO's balance, whose pads (665 in the
-  narrow revision) and the feeding's 18 buffers are what took the tree over 14 mW. The tree
-  stage's balance rests on placement estimates.
+  narrow revision) and the feeding's buffers (18 and 23) are what took the tree over 14 mW. The
+  tree stage's balance rests on placement estimates.

@@ -29,7 +29,10 @@ has no final layout and neither revision is signed off by that run. Its narrow r
 a worst tree-pin slew of 135, 95 and 86 ps at slow, typical and fast (none over 150 ps, against
 282, 210 and 190 ps in signoff-11) and a latest clk register at 2.721 ns, with SIGNOFF FAIL on
 the frozen check alone (the missing base layout), but its tree draws 14.13 mW, over the 14 mW
-limit. No layout of the current flow is signed off; the table gives signoff-11's.
+limit. The base's routed layout of that run, taken through the mended ECO in a scratch clone
+(eco-9), reached 140, 96 and 86 ps and a tree of 14.53 mW. The buffers that the feeding adds
+copy their drivers' `sg13g2_buf_16`, most on full-rate nets. No layout of the current flow is
+signed off; the table gives signoff-11's.
 
 The layouts below are those of run signoff-11 (runs/signoff_eleventh.rst), built by
 `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of commit 8d731e8 on this
