@@ -187,8 +187,11 @@ The balance rests on placement estimates, and routing moves the arrivals. The EC
 measures every clock on the extracted wires of the routed layout. Where a clock's registers
 spread more than 0.27 ns, that clock is balanced again in the same passes (without the second
 leaf pass) toward a fixed target: the latest register that its first balancing round measured,
-kept for the later rounds. A node earlier than the target gets whole pads up to it, and a node
-later than the target by half a pad or more gives back pads from the chain in front of it, so
+kept for the later rounds. A node whose earliest register lies more than 0.20 ns before the
+target gets the whole pads that bring that register within 0.20 ns of it, never taking the
+node's latest register past the target; a node already within that window gets none, since
+its registers meet the skew budget as they stand. A node later than the target by half a pad
+or more gives back pads from the chain in front of it, so
 that a pad whose routed delay exceeds the step is corrected in the next round instead of
 setting a later target. Pad buffers are not nodes of their own and do not count as levels.
 Where a tree pin's slew exceeds 0.14 ns at the slow corner, the round sizes up the tree buffer

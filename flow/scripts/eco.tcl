@@ -69,6 +69,14 @@ puts "eco: round $round, before, $electrical slew, capacitance and fanout violat
 # under the own check's 0.3 ns rather than at the tree stage's aim.
 set eco_clock_skew 0.27
 set eco_clock_slew 0.14
+# A balanced node gets only the pads that bring its earliest register
+# within eco_balance_skew (in ns) of the target, never more than take its
+# latest register up to the target. Padding every node to within one pad of
+# the target, as up to signoff-12, spent pads on nodes whose registers were
+# already within the skew limit: about 700 pads in each revision's ECO,
+# 1.3 mW of the tree's power. The aim stays 70 ps under eco_clock_skew for
+# the pads' routed delays, which run past tree_pad_delay.
+set eco_balance_skew 0.20
 source $::env(FLOW_DIR)/scripts/clock_tree.tcl
 # Repeaters, like the tree stage's cells, stay out of the macros' halos
 set ::tree_keepout_boxes [tree_keepouts]
@@ -151,8 +159,9 @@ proc pad_driven {iterm} {
 # Balance a routed clock toward a fixed target, on the extracted wires: the
 # latest register that the clock's first balancing round measured, kept in
 # eco_clock_target_CLOCK.txt for the rounds after it. At the domain entries
-# and three, two and one levels above the registers, a node whose latest
-# register is earlier than the target gets whole pads up to it, and a node
+# and three, two and one levels above the registers, a node whose earliest
+# register is more than eco_balance_skew earlier than the target gets whole
+# pads toward it, never taking its latest register past it, and a node
 # later than the target by half a pad or more gives back pads from the chain
 # in front of it. Before signoff-11 each round padded up to its own latest
 # register: the pads' routed delays (up to 0.15 ns in front of a large
@@ -196,8 +205,9 @@ proc balance_routed_clock {clock} {
       if {![llength $pins]} {
         continue
       }
-      set late [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
-      dict set latest $iterm $late
+      set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+      set late [tcl::mathfunc::max {*}$arrivals]
+      dict set latest $iterm [list [tcl::mathfunc::min {*}$arrivals] $late]
       set all_latest [expr {max($all_latest, $late)}]
     }
     if {$target eq {}} {
@@ -208,9 +218,12 @@ proc balance_routed_clock {clock} {
     }
     set pads 0
     set removed 0
-    dict for {iterm late} $latest {
+    dict for {iterm arrivals} $latest {
+      lassign $arrivals early late
       if {$late < $target} {
         set count [expr {int(floor(($target - $late) / $tree_pad_delay))}]
+        set needed [expr {int(ceil(($target - $::eco_balance_skew - $early) / $tree_pad_delay))}]
+        set count [expr {min($count, $needed)}]
         if {$count > 0} {
           pad_input $iterm $count
           incr pads $count
