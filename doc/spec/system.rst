@@ -187,11 +187,13 @@ The balance rests on placement estimates, and routing moves the arrivals. The EC
 measures every clock on the extracted wires of the routed layout. Where a clock's registers
 spread more than 0.27 ns, that clock is balanced again in the same passes (without the second
 leaf pass) toward a fixed target: the latest register that its first balancing round measured,
-kept for the later rounds. A node whose earliest register lies more than 0.20 ns before the
-target gets the whole pads that bring that register within 0.20 ns of it, never taking the
+kept for the later rounds. A node whose earliest register lies more than 0.19 ns before the
+target gets the whole pads that bring that register within 0.19 ns of it, never taking the
 node's latest register past the target; a node already within that window gets none, since
-its registers meet the skew budget as they stand. A node later than the target by half a pad
-or more gives back pads from the chain in front of it, so
+its registers meet the skew budget as they stand. The pads are counted by the mean routed delay
+of the layout's own pads in front of the same cell (0.12 to 0.16 ns in front of the subtree
+buffers, against the 0.105 ns of a pad's nominal step). A node later than the target by half a
+pad or more gives back pads from the chain in front of it, so
 that a pad whose routed delay exceeds the step is corrected in the next round instead of
 setting a later target. Pad buffers are not nodes of their own and do not count as levels.
 Where a tree pin's slew exceeds 0.14 ns at the slow corner, the round sizes up the tree buffer

@@ -74,9 +74,11 @@ set eco_clock_slew 0.14
 # latest register up to the target. Padding every node to within one pad of
 # the target, as up to signoff-12, spent pads on nodes whose registers were
 # already within the skew limit: about 700 pads in each revision's ECO,
-# 1.3 mW of the tree's power. The aim stays 70 ps under eco_clock_skew for
-# the pads' routed delays, which run past tree_pad_delay.
-set eco_balance_skew 0.20
+# 1.3 mW of the tree's power. The pads are counted by their routed delays
+# (routed_pad_delays), which run past tree_pad_delay: on signoff-12's routed
+# base a pad in front of an sg13g2_buf_16 took 0.159 ns on average, and
+# counted at 0.105 ns, two such pads took their node 0.12 ns past the target.
+set eco_balance_skew 0.19
 source $::env(FLOW_DIR)/scripts/clock_tree.tcl
 # Repeaters, like the tree stage's cells, stay out of the macros' halos
 set ::tree_keepout_boxes [tree_keepouts]
@@ -156,6 +158,57 @@ proc pad_driven {iterm} {
   return 0
 }
 
+# Read the mean delay at the slow corner of the routed pad buffers by the
+# cell that each drives, "pad" for a pad in front of another pad. Antenna
+# diodes on a pad's net are passed over.
+proc routed_pad_delays {} {
+  set samples [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clock_tree_pad_* $name]} {
+      continue
+    }
+    set key ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match clock_tree_pad_* [$load getName]]} {
+        set key pad
+      } elseif {[string match sg13g2_buf_* $master] || $master eq $::clock_gate_cell} {
+        set key $master
+      }
+    }
+    if {$key ne ""} {
+      dict lappend samples $key [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+        [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+  }
+  set delays [dict create]
+  dict for {key values} $samples {
+    dict set delays $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $delays
+}
+
+# The delay that count new pads add in front of a node input: the pad next
+# to the node takes the node's delay, and each further pad that of a pad in
+# front of a pad. A node that a pad drives already keeps a pad next to it.
+proc pads_delay {delays iterm count} {
+  global tree_pad_delay
+  if {$count <= 0} {
+    return 0.0
+  }
+  set chain [expr {[dict exists $delays pad] ? [dict get $delays pad] : $tree_pad_delay}]
+  set master [[[$iterm getInst] getMaster] getName]
+  set first [expr {[dict exists $delays $master] ? [dict get $delays $master] : $tree_pad_delay}]
+  if {[pad_driven $iterm]} {
+    return [expr {$count * $chain}]
+  }
+  return [expr {$first + ($count - 1) * $chain}]
+}
+
 # Balance a routed clock toward a fixed target, on the extracted wires: the
 # latest register that the clock's first balancing round measured, kept in
 # eco_clock_target_CLOCK.txt for the rounds after it. At the domain entries
@@ -179,6 +232,12 @@ proc balance_routed_clock {clock} {
   foreach iterm $entries {
     routed_subtree $iterm heights registers
   }
+  # Measured once, before this round's pads, which have no extracted wires
+  if {![info exists ::routed_pad_delays]} {
+    set ::routed_pad_delays [routed_pad_delays]
+  }
+  set delays $::routed_pad_delays
+  puts "eco: routed pad delays at slow by the cell driven, [join [lmap {key value} $delays {format {%s %.3f} $key $value}] {, }] ns"
   set passes [list entries $entries]
   foreach height {3 2 1} {
     set inputs {}
@@ -221,9 +280,11 @@ proc balance_routed_clock {clock} {
     dict for {iterm arrivals} $latest {
       lassign $arrivals early late
       if {$late < $target} {
-        set count [expr {int(floor(($target - $late) / $tree_pad_delay))}]
-        set needed [expr {int(ceil(($target - $::eco_balance_skew - $early) / $tree_pad_delay))}]
-        set count [expr {min($count, $needed)}]
+        set count 0
+        while {$early + [pads_delay $delays $iterm $count] < $target - $::eco_balance_skew &&
+               $late + [pads_delay $delays $iterm [expr {$count + 1}]] <= $target} {
+          incr count
+        }
         if {$count > 0} {
           pad_input $iterm $count
           incr pads $count
@@ -339,7 +400,7 @@ close $clock_figures
 
 # Stop when a round gained nothing on the last round's extracted figures
 set figures [open $reports/eco_${round}_figures.txt w]
-puts $figures "$setup_worst $hold_worst $electrical $clock_over"
+puts $figures "$setup_worst $hold_worst $electrical $clock_over [format %.4f $skew]"
 close $figures
 set stalled 0
 if {$round > 1} {

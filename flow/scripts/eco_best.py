@@ -3,13 +3,15 @@
 
 Each round N writes reports/eco_N_figures.txt with the extracted figures of
 its input (setup WNS and hold WNS in seconds, the count of slew,
-capacitance and fanout violations, and the count of clock pins over the
-clock report's slew limit at the slow corner): round 1's input is the routed layout,
+capacitance and fanout violations, the count of clock pins over the
+clock report's slew limit at the slow corner, and the larger register skew
+of the two clocks at the slow corner in ns): round 1's input is the routed layout,
 round N's is eco_{N-1}. A round that ends stalled or clean writes its input
 again, so its figures are those of its own output. The choice is the
 measured layout with the fewest misses: hold met first, then the least
 setup miss, then the fewest electrical violations, then the fewest clock
-pins over the slew limit; the last round's output
+pins over the slew limit, then the least register skew over the
+specification's budget of 0.3 ns (Clock budgets); the last round's output
 when that round repaired and was never measured is taken only when no
 measured layout meets setup and hold. In signoff-6 the rounds measured
 -0.090 ns after round 1 and -0.171 ns after round 2, and the loop kept the
@@ -24,16 +26,19 @@ unparsed figures file.
 import os
 import sys
 
+# Register skew of each clock, in ns (Specification, Clock budgets)
+SKEW_BUDGET = 0.3
+
 
 def read_figures(path):
     with open(path) as handle:
         fields = handle.read().split()
-    if len(fields) != 4:
-        raise SystemExit(f"eco_best: {path} has {len(fields)} fields, expected 4")
+    if len(fields) != 5:
+        raise SystemExit(f"eco_best: {path} has {len(fields)} fields, expected 5")
     try:
-        return float(fields[0]), float(fields[1]), int(fields[2]), int(fields[3])
+        return float(fields[0]), float(fields[1]), int(fields[2]), int(fields[3]), float(fields[4])
     except ValueError:
-        raise SystemExit(f"eco_best: {path} is not setup, hold and two counts: {' '.join(fields)}")
+        raise SystemExit(f"eco_best: {path} is not setup, hold, two counts and a skew: {' '.join(fields)}")
 
 
 def main():
@@ -53,8 +58,8 @@ def main():
         measured[f"eco_{last}"] = read_figures(os.path.join(reports, f"eco_{last}_figures.txt"))
 
     def misses(figures):
-        setup, hold, electrical, clock_over = figures
-        return (hold < 0.0, min(setup, 0.0) * -1.0, electrical, clock_over)
+        setup, hold, electrical, clock_over, skew = figures
+        return (hold < 0.0, min(setup, 0.0) * -1.0, electrical, clock_over, max(skew - SKEW_BUDGET, 0.0))
 
     # The newest output that no round measured: that of the last round when
     # it repaired, that of the round before a failed round when the failed
