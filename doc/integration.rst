@@ -213,11 +213,11 @@ balance.
 
 The figures below were read by ``flow/scripts/view_figures.py`` (``make view-figures``), which
 prints these rows: the smaller and larger of rise and fall for the insertion delays, the larger
-for the other arcs. They come from the views of release run signoff-11 (commit 9923ea9). Each
+for the other arcs. They come from the views of release run signoff-13 (commit a96191c). Each
 revision's models are written from its own layout, and its figures differ with its placement and
 clock tree.
 
-.. list-table:: Port timing in the base models of signoff-11 (ns)
+.. list-table:: Port timing in the base models of signoff-13 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -226,23 +226,23 @@ clock tree.
      - typical
      - fast
    * - ``clk`` insertion delay, min to max
-     - 1.23 to 2.43
-     - 0.78 to 1.55
-     - 0.54 to 1.06
+     - 1.15 to 2.32
+     - 0.76 to 1.51
+     - 0.53 to 1.04
    * - ``pclk`` insertion delay, min to max
-     - 1.22 to 1.40
-     - 0.78 to 0.89
+     - 1.23 to 1.42
+     - 0.79 to 0.89
      - 0.53 to 0.60
    * - ``clk`` to ``mom_power[0]`` at 20 fF
-     - 3.47
-     - 2.18
-     - 1.46
+     - 3.41
+     - 2.14
+     - 1.44
    * - ``dwell_i[0]`` setup, hold
-     - -1.05, 1.16
-     - -0.70, 0.77
-     - -0.51, 0.55
+     - -0.93, 1.04
+     - -0.65, 0.71
+     - -0.49, 0.53
 
-.. list-table:: Port timing in the narrow models of signoff-11 (ns)
+.. list-table:: Port timing in the narrow models of signoff-13 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -251,27 +251,27 @@ clock tree.
      - typical
      - fast
    * - ``clk`` insertion delay, min to max
-     - 1.33 to 2.68
-     - 0.84 to 1.72
-     - 0.58 to 1.19
+     - 1.26 to 2.52
+     - 0.83 to 1.65
+     - 0.57 to 1.16
    * - ``pclk`` insertion delay, min to max
-     - 1.18 to 1.37
-     - 0.75 to 0.86
-     - 0.51 to 0.58
+     - 1.16 to 1.36
+     - 0.74 to 0.85
+     - 0.50 to 0.58
    * - ``clk`` to ``mom_power[0]`` at 20 fF
-     - 3.72
-     - 2.35
-     - 1.58
+     - 3.62
+     - 2.30
+     - 1.56
    * - ``dwell_i[0]`` setup, hold
-     - -1.26, 1.37
-     - -0.85, 0.91
-     - -0.61, 0.65
+     - -1.12, 1.23
+     - -0.76, 0.82
+     - -0.55, 0.59
 
 The flow's own measurement of the same layouts gives the ``clk`` registers' clock arrival as
-2.348 to 2.579 ns at slow, 1.455 to 1.597 ns at typical and 1.008 to 1.117 ns at fast in the
-base, and 2.616 to 2.841, 1.616 to 1.765 and 1.125 to 1.258 ns in the narrow revision
-(signoff-11, ``make clock-report``). The ``pclk`` registers arrive at 1.360 to 1.492 ns (base)
-and 1.297 to 1.463 ns (narrow) at slow. The models' minimum on ``clk`` lies below the
+2.249 to 2.469 ns at slow, 1.406 to 1.553 ns at typical and 0.978 to 1.108 ns at fast in the
+base, and 2.429 to 2.675, 1.507 to 1.692 and 1.049 to 1.228 ns in the narrow revision
+(signoff-13, ``make clock-report``). The ``pclk`` registers arrive at 1.367 to 1.511 ns (base)
+and 1.304 to 1.452 ns (narrow) at slow. The models' minimum on ``clk`` lies below the
 registers' range, as it did in release 1.0, and which clock pin gives it was not traced; the
 SRAM clocks lead the registers by design.
 
@@ -361,9 +361,9 @@ serves the narrow revision too where it reaches the block. The LEF of each revis
 exact shapes. The static IR drop is held to 3% of the supply, fed at these pins, and your grid's
 drop adds to it.
 
-On the testbench's sustained workload at the typical corner the block draws 49.0 mW in the base
-and 49.6 mW in the narrow revision (sign-off's power of release run signoff-11). Of that, the
-clock trees take 13.7 and 13.9 mW, the registers 21.0 and 21.2 mW and the SRAMs 7.8 mW
+On the testbench's sustained workload at the typical corner the block draws 48.8 mW in the base
+and 48.8 mW in the narrow revision (sign-off's power of release run signoff-13). Of that, the
+clock trees take 13.5 and 13.1 mW, the registers 21.0 and 21.2 mW and the SRAMs 7.8 mW
 (``make power-classes``). Release 1.0 drew 64.9 and 65.6 mW, 27.2 and 27.9 mW of it in its trees.
 
 Port timing

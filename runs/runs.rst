@@ -714,6 +714,47 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - 76,287 (sign-off's synth_cells)
      - 1,413,050 (sign-off's cell area)
+   * - eco-10
+     - 348495d ECO (balance aimed at 0.20 ns, nominal pads) on copies of signoff-12's routed
+       build folders, both revisions (scratch)
+     - three ECO rounds, then stopped
+     - +0.064 (base), +0.073 (narrow), flow, extracted, third round's input
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+   * - eco-11
+     - a96191c ECO (routed pad delays, aim 0.19 ns) on the same copies (scratch)
+     - ECO to its final layouts, clock report, power classes
+     - +0.063 (base), +0.102 (narrow), flow, extracted
+     - 0
+     - +0.033, +0.060 (flow, extracted, fast)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - signoff-13
+     - a96191c RTL and flow, clean clone at 7 threads, one make signoff
+     - ECO, GDS, views, own checks, pin comparison, power classes and the sign-off record run
+     - +0.137 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - 1,402,030 (sign-off's cell area)
+   * - signoff-13, narrow
+     - as signoff-13, narrow outline
+     - ECO, GDS, views, own checks and the sign-off record run
+     - +0.043 (sign-off)
+     - 0
+     - +0.052 (sign-off, fast)
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - 1,411,730 (sign-off's cell area)
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -749,3 +790,4 @@ Records
 - synth-1 to synth-3, signoff-10: `signoff_tenth.rst`
 - eco-7, signoff-11: `signoff_eleventh.rst`
 - cts-22, cts-23, signoff-12: `signoff_twelfth.rst`
+- eco-10, eco-11, signoff-13: `signoff_thirteenth.rst`

@@ -193,15 +193,15 @@ node's latest register past the target; a node already within that window gets n
 its registers meet the skew budget as they stand. The pads are counted by the mean routed delay
 of the layout's own pads in front of the same cell (0.12 to 0.16 ns in front of the subtree
 buffers, against the 0.105 ns of a pad's nominal step). A node later than the target by half a
-pad or more gives back pads from the chain in front of it, so
-that a pad whose routed delay exceeds the step is corrected in the next round instead of
-setting a later target. Pad buffers are not nodes of their own and do not count as levels.
+pad or more gives back pads from the chain in front of it, so that a pad whose routed delay
+exceeds the step is corrected in the next round instead of setting a later target. Pad buffers are not nodes of their own and do not count as levels.
 Where a tree pin's slew exceeds 0.14 ns at the slow corner, the round sizes up the tree buffer
 that drives it, or, behind a buffer of the largest size, splits the driver's loads or repeats
 the pin as the tree stage does. The round legalizes and routes the changes with its other repairs, and the next
 round measures the result. Each round counts the clock pins over 150 ps on its input, and of
 the measured layouts that meet setup and hold alike, the one with the fewest electrical
-violations and then the fewest such clock pins becomes the final layout.
+violations, then the fewest such clock pins and then the least register skew over the 0.3 ns
+budget becomes the final layout.
 
 The SRAM clock pins are not balanced against the registers. Each SRAM is taken off its clock net
 before the tree is built, and is hung back on it before the balance, so that the balance sees its
@@ -236,10 +236,10 @@ Clock budgets
      - the pin buffer, a trunk repeater, a hub, a line, a gate, its buffer, a root, up to two
        split levels and four levels below the root, about 0.12 to 0.2 ns each, which gives 2.1 to
        2.25 ns at the tree stage with the pads that bring the other domains to the latest. The
-       ECO's pads then bring the early registers up to the latest routed one: in release run
-       signoff-11 the latest register ended at 2.58 ns in the base and at 2.84 ns in the
-       narrow revision, over this budget (2.77 ns on its routed layout before the ECO, 2.28
-       ns at the tree stage). The kit's fanout limit of 8 sets the four levels under
+       ECO's pads then bring the early registers to within 0.19 ns of the latest routed one: in
+       release run signoff-13 the latest register ended at 2.47 ns in the base and at 2.68
+       ns in the narrow revision (2.44 and 2.61 ns on the routed layouts before the ECO, 2.13
+       and 2.23 ns at the tree stage). The kit's fanout limit of 8 sets the four levels under
        the largest gate (3,720 registers), and the gate cell sets the buffer and the root, so a
        tree of this shape cannot reach 1.5 ns. With a tree of equal depth the 5% derate costs
        each cross-domain path about 0.1 ns per nanosecond below the hub.

@@ -12,77 +12,47 @@ and a narrow revision that gives a full-height strip of its east edge to the pro
 |---|---|
 | ![Base layout](runs/route.png) | ![Narrow layout](runs/route_narrow.png) |
 
-*Final layouts of release run signoff-11 (runs/signoff_eleventh.rst). Working banks along the
+*Final layouts of release run signoff-13 (runs/signoff_thirteenth.rst). Working banks along the
 north and south edges, the dwell pair at the west, the spectrum pair at the east. The base keeps
 the east strip free; the narrow revision is 176.64 um narrower, and its spectrum pair moves west
 with the edge.*
 
 ## Targets and results
 
-The flow has changed since the layouts below. The tree stage now routes the layout globally once
-the trees stand and sizes up, splits or repeats the driver of every clock pin whose slew on
-those routes would exceed the limit, and the ECO feeds its slow tree pins in the same way
-(specification, Clock trees). The first release run of that flow, signoff-12
-(runs/signoff_twelfth.rst, one `make signoff` in a clean clone of commit 367b92d), did not
-finish the base: its first ECO round stopped on a fault that commit dd984b4 mends, so the base
-has no final layout and neither revision is signed off by that run. Its narrow revision reached
-a worst tree-pin slew of 135, 95 and 86 ps at slow, typical and fast (none over 150 ps, against
-282, 210 and 190 ps in signoff-11) and a latest clk register at 2.721 ns, with SIGNOFF FAIL on
-the frozen check alone (the missing base layout), but its tree draws 14.13 mW, over the 14 mW
-limit. The base's routed layout of that run, taken through the mended ECO in a scratch clone
-(eco-9), reached 140, 96 and 86 ps and a tree of 14.53 mW. The buffers that the feeding adds
-copy their drivers' `sg13g2_buf_16`, most on full-rate nets. No layout of the current flow is
-signed off; the table gives signoff-11's.
-
-The layouts below are those of run signoff-11 (runs/signoff_eleventh.rst), built by
-`make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of commit 8d731e8 on this
-machine, whose clone was brought forward to commit 9923ea9 while the base was being routed,
-before either ECO started. 9923ea9 changes only the ECO script and its description, so every
-stage up to the routed layouts ran on 8d731e8's inputs and the ECO and all after it on
-9923ea9's. The layouts hold the repair of the register file's deliveries and handshakes:
-settings words are taken in passes from a scan position, so that a register rewritten faster
-than one handshake no longer keeps the others out, CONTROL follows the words marked before its
-latest write, a lost set is sent again on any status word loaded after the last set was
-applied, and both held words load only out of their domain's reset. The flow times `presetn`
-against `pclk`, maps the pclk logic in an ABC run of its own, guides the ECO's local two-pin
-nets only, keeps the ECO's measured rounds when a later round fails, and balances the routed
-clocks toward a fixed target (9923ea9; the ECO of signoff-10's narrow revision had chased a
-later latest register every round and did not converge). The top-level make was stopped once
-the base was built, and the sign-off runs ran as `make signoff-run-base` and
-`make signoff-run-narrow` with `SIGNOFF_FLAGS=--record` in the same clone, the base's while
-the narrow revision was still in its ECO. The base gives `SIGNOFF PASS fonyod_mep: 28 passed`
-and the narrow revision `SIGNOFF PASS fonyod_mep_narrow: 29 passed`, its frozen check among
-them. `signoff run --release` on the same layouts, in the same clone at commit 7f8580a, gives
-`SIGNOFF PASS fonyod_mep: 29 passed` and `SIGNOFF PASS fonyod_mep_narrow: 30 passed`, its
-record check comparing runs/signoff.csv. No release is declared: the run was not one
-`make signoff` from a clean clone to its end, as said above, and the project's own items stay
-open in signoff/pending, at both levels tree pins
-over 150 ps (the base's worst is 343 ps at slow, the input of the window table's line repeater
-at the end of a 570 um hub net, the narrow revision's 282 ps at the power unit's subtree) and
-the clk insertion delay against its aim of 1.5 ns. `make clock-report` fails on those tree pins
-at both levels.
+The layouts below are those of release run signoff-13 (runs/signoff_thirteenth.rst), built by
+one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of commit a96191c on this
+machine, from 00:30 to 04:11, with the pin comparison, the hand-off views and their check, the
+project's own scripts and the power classes. The base gives `SIGNOFF PASS fonyod_mep: 28
+passed` and the narrow revision `SIGNOFF PASS fonyod_mep_narrow: 29 passed`, its frozen check
+among them. The tree stage routes the layout globally once the trees stand and sizes up,
+splits or repeats the driver of every clock pin whose slew on those routes would exceed the
+limit, and the ECO feeds its slow tree pins in the same way; the ECO's balance pads a routed
+node only until its earliest register lies within 0.19 ns of the target, and counts the pads by
+their routed delays (specification, Clock trees). Every tree pin meets 150 ps at every corner at both levels (`make clock-report`
+passes), and both trees draw less than 14 mW. The clk insertion aim of 1.5 ns stays open in
+signoff/pending.
 
 Release 1.0 is commit 2628250, with release run signoff-8 (SIGNOFF PASS at both levels), and
 its columns give signoff-8's figures. Release 1.1 (the clock trees, runs/signoff_ninth.rst) was
-not declared; its layouts and those of signoff-10 (runs/signoff_tenth.rst) are superseded by
-signoff-11's.
+not declared; its layouts and those of signoff-10 to signoff-12 (runs/signoff_tenth.rst to
+runs/signoff_twelfth.rst) are superseded by signoff-13's.
 
-| Target | Limit | Base (signoff-11) | Narrow (signoff-11) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
+| Target | Limit | Base (signoff-13) | Narrow (signoff-13) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
 |---|---|---|---|---|---|
-| clk setup at slow with OCV | slack >= 0, flow aims at +0.1 ns | +0.121 ns | +0.072 ns | +0.005 ns | +0.045 ns |
-| Hold, every mode and corner | slack >= 0 | +0.059 ns at fast | +0.051 ns at fast | +0.051 ns | +0.059 ns |
+| clk setup at slow with OCV | slack >= 0, flow aims at +0.1 ns | +0.137 ns | +0.043 ns | +0.005 ns | +0.045 ns |
+| Hold, every mode and corner | slack >= 0 | +0.050 ns at fast | +0.052 ns at fast | +0.051 ns | +0.059 ns |
 | Moments bit-exact, throughput, latency | every gate, 532 and 800 cycles | 12 of 12 runs pass on RTL and netlists, 390, 635 | 12 of 12 runs pass on RTL and netlists, 390, 635 | 11 of 11 runs, 390, 635 | the same |
 | Settings delivery and handshakes (own) | each word within 0.1 + 38 x 0.22 us, the set within 10 us of `rst_n`, no held word changes under a waiting receiver | run `traffic` and `make unit-handshake` pass | the same RTL | not tested (these cases failed on release 1.0's RTL) | |
-| clk register skew at slow (own) | at most 0.3 ns | 0.232 ns | 0.225 ns | 0.677 ns | 0.705 ns |
-| pclk register skew at slow (own) | at most 0.3 ns | 0.132 ns | 0.166 ns | 0.243 ns | 0.180 ns |
-| clk register insertion at slow (own) | aim 1.5 ns, well under 1.0's | 2.348 to 2.579 ns | 2.616 to 2.841 ns | 2.026 to 2.703 ns | 2.136 to 2.841 ns |
-| Worst tree-pin slew, slow / typical / fast (own) | 150 ps at every corner | 343 / 259 / 244 ps, 3 pins over at slow | 282 / 210 / 190 ps, 6 pins over at slow | 200 ps at slow, 20 pins over | |
-| Register clock-pin slew at typical (sign-off) | at most 150 ps | 80.9 ps | 106.2 ps | 55.8 ps | 45.9 ps |
-| Port register skew on clk at slow (sign-off) | at most 0.5 ns | 0.075 ns | 0.085 ns | 0.309 ns | 0.199 ns |
-| Clock-tree power at typical, sustained workload (own, from sign-off's list) | at most 14 mW | 13.68 mW | 13.93 mW | 27.2 mW | 27.9 mW |
-| Total power (sign-off) | at most 53 mW | 49.0 mW | 49.6 mW | 64.9 mW | 65.6 mW |
-| Cell area (sign-off), routed utilization (flow) | not above 1.0 | 1,406,590 um2, 62.9% | 1,415,490 um2, 69.5% | 1,466,570 um2, 65.0% | 1,479,580 um2, 72.0% |
-| Static IR drop | at most 3% per rail | 0.21% | 0.21% | 0.21% | 0.24% |
+| clk register skew at slow (own) | at most 0.3 ns | 0.220 ns | 0.246 ns | 0.677 ns | 0.705 ns |
+| pclk register skew at slow (own) | at most 0.3 ns | 0.144 ns | 0.148 ns | 0.243 ns | 0.180 ns |
+| clk register insertion at slow (own) | aim 1.5 ns, well under 1.0's | 2.249 to 2.469 ns | 2.429 to 2.675 ns | 2.026 to 2.703 ns | 2.136 to 2.841 ns |
+| Worst tree-pin slew, slow / typical / fast (own) | 150 ps at every corner | 129 / 95 / 87 ps, none over | 138 / 86 / 79 ps, none over | 200 ps at slow, 20 pins over | |
+| Register clock-pin slew at typical (sign-off) | at most 150 ps | 62.0 ps | 62.5 ps | 55.8 ps | 45.9 ps |
+| Port register skew on clk at slow (sign-off) | at most 0.5 ns | 0.095 ns | 0.094 ns | 0.309 ns | 0.199 ns |
+| Clock-tree power at typical, sustained workload (own, from sign-off's list) | at most 14 mW | 13.51 mW | 13.09 mW | 27.2 mW | 27.9 mW |
+| Total power (sign-off) | at most 53 mW | 48.8 mW | 48.8 mW | 64.9 mW | 65.6 mW |
+| Cell area (sign-off), routed utilization (flow) | not above 1.0 | 1,402,030 um2, 62.7% | 1,411,730 um2, 69.4% | 1,466,570 um2, 65.0% | 1,479,580 um2, 72.0% |
+| Static IR drop | at most 3% per rail | 0.18% | 0.21% | 0.21% | 0.24% |
 | Electrical, routing, antennas, DRC, LVS | clean | pass | pass | pass | pass |
 | Die area | 3,078,000 and 2,806,200 um2 | 2000.64 x 1538.46 um | 1824.00 x 1538.46 um | the same | the same |
 | Netlist logic, ports and pin order against the base | kept | | pass | | pass |
@@ -92,14 +62,15 @@ The tree figures marked "own" come from the flow's clock report and measurement 
 layouts (`make clock-report`, `make measure-final`), the others from sign-off's record runs
 (runs/signoff.csv) or, for the power classes, from `make power-classes` on their power lists.
 The clock trees are described in the specification's Clock trees section, and runs
-cts-15 to cts-21 (runs/clock_tree_second.rst) led to them.
+cts-15 to cts-23 and eco-10 to eco-11 (runs/clock_tree_second.rst, runs/signoff_twelfth.rst,
+runs/signoff_thirteenth.rst) led to them.
 
-Against release 1.0, signoff-11 closes the clk and pclk register skew at the slow corner, the
-clock-tree power and the total power at both levels, with less cell area. The narrow
-revision's tree power (13.93 mW) meets its 14 mW limit by 0.07 mW only, after 653 pads of the
-ECO's balance, so a rebuild whose routed skew comes out wider may miss it. Open at both levels:
-tree pins over 150 ps at every corner (a long hub net in the base, the power unit's subtree and
-the filter's split level in the narrow revision) and the insertion delay.
+Against release 1.0, signoff-13 closes the clk and pclk register skew at the slow corner, the
+tree-pin slew at every corner, the clock-tree power and the total power at both levels, with
+less cell area. Its trees draw 13.51 and 13.09 mW, 1.33 and 1.30 mW of it in the pads of the
+tree stage's and the ECO's balance. The narrow revision's setup slack (+0.043 ns) is under the flow's aim of
++0.1 ns, where its ECO stalled after five rounds. Open at both levels: the clk insertion delay
+against its aim of 1.5 ns (signoff/pending).
 
 ## What you need
 
