@@ -8,7 +8,10 @@ delays (specification, Clock trees). It ran as one ``make signoff THREADS=7
 SIGNOFF_FLAGS=--record`` in a clean clone of commit a96191c on this machine, from 00:30 to
 04:11. Both revisions are signed off by it: ``SIGNOFF PASS fonyod_mep: 28 passed`` and
 ``SIGNOFF PASS fonyod_mep_narrow: 29 passed``, its frozen check among them, with ``make
-clock-report``, the pin comparison, the views' check and the power classes passing.
+clock-report``, the pin comparison, the views' check and the power classes passing. ``signoff
+run --release`` on the same layouts, in the same clone, each with its own output folder, gave
+``SIGNOFF PASS fonyod_mep: 29 passed`` and ``SIGNOFF PASS fonyod_mep_narrow: 30 passed``, the
+record check comparing runs/signoff.csv. Commit a96191c is release 1.2.
 
 Why the ECO changed
 ===================

@@ -28,16 +28,19 @@ among them. The tree stage routes the layout globally once the trees stand and s
 splits or repeats the driver of every clock pin whose slew on those routes would exceed the
 limit, and the ECO feeds its slow tree pins in the same way; the ECO's balance pads a routed
 node only until its earliest register lies within 0.19 ns of the target, and counts the pads by
-their routed delays (specification, Clock trees). Every tree pin meets 150 ps at every corner at both levels (`make clock-report`
-passes), and both trees draw less than 14 mW. The clk insertion aim of 1.5 ns stays open in
-signoff/pending.
+their routed delays (specification, Clock trees). Every tree pin meets 150 ps at every corner
+at both levels (`make clock-report` passes), and both trees draw less than 14 mW. The clk
+insertion aim of 1.5 ns stays open in signoff/pending.
 
-Release 1.0 is commit 2628250, with release run signoff-8 (SIGNOFF PASS at both levels), and
-its columns give signoff-8's figures. Release 1.1 (the clock trees, runs/signoff_ninth.rst) was
-not declared; its layouts and those of signoff-10 to signoff-12 (runs/signoff_tenth.rst to
+Release 1.2 is commit a96191c, with release run signoff-13: `signoff run --release` on its
+layouts, in the same clone, gives `SIGNOFF PASS fonyod_mep: 29 passed` and `SIGNOFF PASS
+fonyod_mep_narrow: 30 passed`, its record check comparing runs/signoff.csv. Release 1.0 is
+commit 2628250, with release run signoff-8 (SIGNOFF PASS at both levels), and its columns give
+signoff-8's figures. Release 1.1 (the clock trees, runs/signoff_ninth.rst) was not declared;
+its layouts and those of signoff-10 to signoff-12 (runs/signoff_tenth.rst to
 runs/signoff_twelfth.rst) are superseded by signoff-13's.
 
-| Target | Limit | Base (signoff-13) | Narrow (signoff-13) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
+| Target | Limit | Base, 1.2 (signoff-13) | Narrow, 1.2 (signoff-13) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
 |---|---|---|---|---|---|
 | clk setup at slow with OCV | slack >= 0, flow aims at +0.1 ns | +0.137 ns | +0.043 ns | +0.005 ns | +0.045 ns |
 | Hold, every mode and corner | slack >= 0 | +0.050 ns at fast | +0.052 ns at fast | +0.051 ns | +0.059 ns |
