@@ -209,13 +209,29 @@ ci-flow: check-floorplan check-floorplan-selftest
 # Own checks on the final layout and the RTL, beside the sign-off command
 REPORTS := $(BUILD_DIR)/reports
 
-.PHONY: scan-shift reset-x measure-final gds-top-metal clock-report own-checks own-checks-selftest
+.PHONY: scan-shift reset-x reset-x-selftest measure-final gds-top-metal clock-report own-checks own-checks-selftest
 
 scan-shift: $(BUILD_DIR)/final.odb
 	flow/scripts/scan_shift_sim $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_shift $(REPORTS)/scan_shift.txt
 
 reset-x:
 	flow/scripts/reset_x_sim $(BUILD_DIR)/reset_x $(REPORTS)/reset_x.txt
+
+# The four-state simulation fails with the resets left out, and on a copy of
+# the top level whose scan_out is left undriven
+RESET_X_SELFTEST := $(BUILD_DIR)/selftest/reset_x
+
+reset-x-selftest:
+	rm -rf $(RESET_X_SELFTEST)
+	@mkdir -p $(RESET_X_SELFTEST)
+	! flow/scripts/reset_x_sim $(RESET_X_SELFTEST)/no_reset $(RESET_X_SELFTEST)/no_reset.txt +no_reset
+	grep '^FAIL reset x: a control output unknown' $(RESET_X_SELFTEST)/no_reset.txt
+	sed '/^  assign scan_out = 8.d0;$$/d' rtl/fonyod_mep.v > $(RESET_X_SELFTEST)/fonyod_mep.v
+	! cmp -s rtl/fonyod_mep.v $(RESET_X_SELFTEST)/fonyod_mep.v
+	! RESET_X_REPLACE=rtl/fonyod_mep.v=$(RESET_X_SELFTEST)/fonyod_mep.v \
+	  flow/scripts/reset_x_sim $(RESET_X_SELFTEST)/scan_out $(RESET_X_SELFTEST)/scan_out.txt
+	grep '^FAIL reset x: scan_out not 0' $(RESET_X_SELFTEST)/scan_out.txt
+	@echo "selftest: reset-x fails with the resets left out and with scan_out undriven"
 
 measure-final: $(BUILD_DIR)/final.gds
 	$(OPENROAD) flow/scripts/measure_final.tcl 2>&1 | tee $(LOGS)/measure_final.log | $(call show,PASS [^:]*|FAIL [^:]*|measure)
@@ -272,12 +288,11 @@ own-checks: scan-shift reset-x measure-final gds-top-metal clock-report
 # no strip to put a macro in, so its outline is widened back instead.
 MEASURE_CASE := tests/cases/$(if $(filter narrow,$(REVISION)),narrow_base_width,floorplan_macro_in_strip).tcl
 
-own-checks-selftest: $(BUILD_DIR)/final.gds
+own-checks-selftest: $(BUILD_DIR)/final.gds reset-x-selftest
 	@mkdir -p $(BUILD_DIR)/selftest
 	! flow/scripts/scan_shift_sim $(BUILD_DIR)/final.odb $(BUILD_DIR)/selftest/scan_shift \
 	  $(BUILD_DIR)/selftest/scan_shift.txt --cut-chain
 	grep -q '^FAIL scan chain' $(BUILD_DIR)/selftest/scan_shift.txt
-	! flow/scripts/reset_x_sim $(BUILD_DIR)/selftest/reset_x $(BUILD_DIR)/selftest/reset_x.txt +no_reset
 	MEASURE_DAMAGE=$(MEASURE_CASE) MEASURE_REPORT=$(BUILD_DIR)/selftest/final_measure.txt \
 	  $(OPENROAD) flow/scripts/measure_final.tcl > $(BUILD_DIR)/selftest/final_measure.log 2>&1 || true
 	grep "^FAIL $$(sed -n 's/^# Fails: //p' $(MEASURE_CASE)):" $(BUILD_DIR)/selftest/final_measure.txt
@@ -354,8 +369,8 @@ test: ci
 ci: ci-function ci-flow ci-early
 	@echo "ci: 3 passed, 0 failed"
 
-ci-function: unit-fft unit-fft-selftest unit-handshake unit-handshake-selftest
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+ci-function: unit-fft unit-fft-selftest unit-handshake unit-handshake-selftest reset-x reset-x-selftest
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
 
 # FFT engine unit testbench, which holds the last stage as the top level never does
 UNIT_DIR := build/units

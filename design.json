@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bursts",
-      "+test=fullscale",
+      "+test=fullscale +more=scaling",
       "+test=degenerate",
       "+test=framing",
       "+test=apb",

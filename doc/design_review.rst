@@ -23,7 +23,8 @@ testbench's runs (``+test=NAME``).
      - serious
      - each stage shifts by 0, 1 or 2 bits from the previous stage's largest component; the
        exponent counts bits; no-overflow proof in the FFT section
-     - ``fullscale``; model assertion on every stage
+     - ``fullscale``, with the ``scaling`` cases, whose largest stored values equal a threshold;
+       model assertion on every stage
    * - R2
      - One divider shared by filter and moment unit pushes a backlogged gate past 800 cycles
      - serious

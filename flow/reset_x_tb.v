@@ -10,6 +10,7 @@ module reset_x_tb;
   reg presetn = 0;
   integer cycle;
   integer unknown = 0;
+  integer scan_wrong = 0;
 
   wire dwell_ready;
   wire mom_valid;
@@ -63,6 +64,16 @@ module reset_x_tb;
   always #3.75 clk = !clk;
   always #10 pclk = !pclk;
 
+  // The RTL ties scan_out to 0, since the flow stitches the chains: check it in every clk cycle,
+  // in reset too
+  always @(negedge clk) begin
+    if (scan_out !== 8'd0) begin
+      if (scan_wrong < 5)
+        $display("reset x: at %0t ns scan_out %b", $time, scan_out);
+      scan_wrong = scan_wrong + 1;
+    end
+  end
+
   initial begin
     // Hold both resets for eight pclk cycles, unless told to leave them out
     if (!$test$plusargs("no_reset")) begin
@@ -82,10 +93,12 @@ module reset_x_tb;
         unknown = unknown + 1;
       end
     end
-    if (unknown == 0)
-      $display("PASS reset x: dwell_ready, mom_valid, apb_pready, apb_pslverr and irq known in 400 clk cycles");
-    else
+    if (unknown != 0)
       $display("FAIL reset x: a control output unknown in %0d of 400 clk cycles", unknown);
+    if (scan_wrong != 0)
+      $display("FAIL reset x: scan_out not 0 in %0d clk cycles", scan_wrong);
+    if (unknown == 0 && scan_wrong == 0)
+      $display("PASS reset x: dwell_ready, mom_valid, apb_pready, apb_pslverr and irq known in 400 clk cycles, and scan_out 0 in every clk cycle");
     $finish;
   end
 

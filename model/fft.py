@@ -30,6 +30,11 @@ def stage_shift(largest):
     return 0
 
 
+def stored_shift(points):
+    """Shift of stages 2 to 6 from the points that the stage before stored."""
+    return stage_shift(max(max(abs(i), abs(q)) for i, q in points))
+
+
 def scale(value, shift):
     """Arithmetic right shift, rounded half up."""
     if shift == 0:
@@ -85,11 +90,14 @@ def butterfly(a, b, twiddle, shift):
     return (sum_i, sum_q), (lower_i, lower_q)
 
 
-def fft_gate(windowed_i, windowed_q, largest):
+def fft_gate(windowed_i, windowed_q, largest, later_shift=stored_shift, trace=None):
     """Spectrum of one windowed gate in natural bin order, and its exponent.
 
     The exponent counts the bits shifted over the six stages, so the true
-    transform is the result times 2**exponent.
+    transform is the result times 2**exponent. later_shift gives the shift of
+    stages 2 to 6 from the stage before; the test case generator passes
+    another rule to find gates that tell the two apart. A list given as trace
+    receives the points of every stage.
     """
     if len(windowed_i) != POINTS or len(windowed_q) != POINTS:
         raise ValueError("a gate has exactly 64 samples")
@@ -99,15 +107,17 @@ def fft_gate(windowed_i, windowed_q, largest):
 
     points = list(zip(windowed_i, windowed_q))
     exponent = 0
+    shift = stage_shift(largest)
     for stage in range(STAGES):
-        shift = stage_shift(largest)
         exponent += shift
         result = [None] * POINTS
         for index in range(HALF):
             upper, lower, twiddle = butterfly_points(stage, index)
             result[upper], result[lower] = butterfly(points[upper], points[lower], twiddle, shift)
         points = result
-        largest = max(max(abs(i), abs(q)) for i, q in points)
+        if trace is not None:
+            trace.append(list(points))
+        shift = later_shift(points)
 
     bins_i = [0] * POINTS
     bins_q = [0] * POINTS

@@ -19,10 +19,13 @@ class Settings:
     iteration_cap: int = 4
 
 
-def gate_moments(samples_i, samples_q, settings):
-    """Moments of one complete gate of 64 signed 16-bit samples."""
+def gate_moments(samples_i, samples_q, settings, later_shift=fft.stored_shift):
+    """Moments of one complete gate of 64 signed 16-bit samples.
+
+    later_shift is the FFT's rule for the shift of stages 2 to 6 (see fft_gate).
+    """
     windowed_i, windowed_q, largest = ingest.window_gate(samples_i, samples_q, settings.window)
-    bins_i, bins_q, exponent = fft.fft_gate(windowed_i, windowed_q, largest)
+    bins_i, bins_q, exponent = fft.fft_gate(windowed_i, windowed_q, largest, later_shift)
     spectrum = power.spectrum(bins_i, bins_q)
     filtered, clutter_sum, iterations = clutter_filter.filter_gate(
         spectrum,

@@ -464,6 +464,110 @@ def tied_gate(rng, settings, quarter_turns, halves, tries=20000):
     raise RuntimeError("no tied gate found for the %s half" % halves)
 
 
+# Ties with the FFT's stage shift thresholds
+
+def counted_above(side):
+    """Stage shift rule in which a stored value equal to a threshold, on the given side (+1 or
+    -1), counts as above it. It differs from the scaling rule of the specification only on such
+    ties, and the generator uses it to keep the gates on which the tie decides the moments."""
+    def rule(points):
+        values = [value for point in points for value in point]
+
+        def above(threshold):
+            if side > 0:
+                return any(value >= threshold or value < -threshold for value in values)
+            return any(value > threshold or value <= -threshold for value in values)
+
+        if above(fft.SHIFT_TWO_ABOVE):
+            return 2
+        return 1 if above(fft.SHIFT_ONE_ABOVE) else 0
+    return rule
+
+
+def stored_values(samples_i, samples_q, settings, stage):
+    """Every I and Q value that FFT stage stage (0 for the first) stores."""
+    windowed_i, windowed_q, largest = ingest.window_gate(samples_i, samples_q, settings.window)
+    trace = []
+    fft.fft_gate(windowed_i, windowed_q, largest, trace=trace)
+    return [value for point in trace[stage] for value in point]
+
+
+def shift_tie_gate(rng, settings, stage, threshold, side, tries=400):
+    """Weather gate, scaled so that the largest magnitude that FFT stage stage (0 to 4) stores is
+    exactly threshold, reached on the given side, and on which counting that value as above the
+    threshold changes the moments."""
+    moment_names = ("power", "velocity", "width", "clutter")
+    for _ in range(tries):
+        source_i, source_q = random_weather(rng, clutter=rng.random() < 0.5)
+        pair = stage == 0 and threshold == fft.SHIFT_TWO_ABOVE
+
+        # A first-stage butterfly stores 2 * 11580 only from two inputs at the largest magnitude
+        # that still takes no shift, so these gates carry such a pair, opposite in sign, at
+        # samples 0 and 32, on small weather
+        def scaled(factor):
+            samples_i = [clip16(int(round(x * factor))) for x in source_i]
+            samples_q = [clip16(int(round(x * factor))) for x in source_q]
+            if pair:
+                samples_i[0] = side * fft.SHIFT_ONE_ABOVE
+                samples_i[GATE_LENGTH // 2] = -side * fft.SHIFT_ONE_ABOVE
+            return samples_i, samples_q
+
+        def largest(factor):
+            return max(abs(value) for value in stored_values(*scaled(factor), settings, stage))
+
+        # find the smallest scale that takes the stage's largest magnitude to the threshold,
+        # without clipping the samples
+        low = 0.0
+        high = (6000.0 if pair else 32767.0) / max(abs(x) for x in source_i + source_q)
+        if largest(high) < threshold:
+            continue
+        for _ in range(0 if pair else 48):
+            middle = (low + high) / 2.0
+            if largest(middle) < threshold:
+                low = middle
+            else:
+                high = middle
+        samples_i, samples_q = scaled(high)
+
+        def tied(samples_i, samples_q):
+            values = stored_values(samples_i, samples_q, settings, stage)
+            return max(abs(value) for value in values) == threshold and side * threshold in values
+
+        # where the scale steps over the threshold, move one sample by a few codes onto it
+        if not tied(samples_i, samples_q):
+            moves = [(n, part, step) for n in range(GATE_LENGTH) for part in (0, 1)
+                     for step in (-2, -1, 1, 2)]
+            rng.shuffle(moves)
+            for n, part, step in moves[:96]:
+                moved = [list(samples_i), list(samples_q)]
+                moved[part][n] = clip16(moved[part][n] + step)
+                if tied(*moved):
+                    samples_i, samples_q = moved
+                    break
+            else:
+                continue
+        result = gate_moments(samples_i, samples_q, settings)
+        other = gate_moments(samples_i, samples_q, settings, later_shift=counted_above(side))
+        if any(result[name] != other[name] for name in moment_names):
+            return samples_i, samples_q
+    raise RuntimeError("no gate ties threshold %d on side %d in stage %d" % (threshold, side, stage + 1))
+
+
+def build_scaling():
+    """Gates whose largest stored value in one of the first five FFT stages equals a shift
+    threshold, positive and negative: 11580 in every stage, and 23160 in the first. The FFT must
+    not count the tie as above the threshold. A stored 23160 needs a butterfly to double the
+    largest value that it reads, which the search found in no scaled weather gate, so the
+    generator builds that tie only in the first stage, from a pair of inputs."""
+    cases = CaseSet("scaling", 1010)
+    for stage in range(fft.STAGES - 1):
+        for side in (1, -1):
+            cases.add(*shift_tie_gate(cases.rng, cases.settings[0], stage, fft.SHIFT_ONE_ABOVE, side))
+    for side in (1, -1):
+        cases.add(*shift_tie_gate(cases.rng, cases.settings[0], 0, fft.SHIFT_TWO_ABOVE, side))
+    return cases
+
+
 # Echoes near Nyquist
 
 def build_wrap():
@@ -522,6 +626,7 @@ def main():
         lambda: build_reset("reset_both", 727),
         build_wrap,
         build_window,
+        build_scaling,
     ]
     for build in builders:
         build().write()

@@ -119,3 +119,69 @@ At one fit lane the top-level testbench still reaches none of these branches, no
 unit's side of the hold (its queue reaching four entries and its stopped pipeline clock), which
 the unit testbench replaces with its own model. The sign-off command's mutant check still counts
 the ``bank_write`` change as a survivor.
+
+Faults that passed CI
+=====================
+
+Two one-line faults in the RTL of commit 270305e passed every test in CI. Each now has a test,
+and the sign-off command's faults check plants each in a copy of the project and requires that
+test to fail (``[[fault]]`` in ``signoff/fonyod_mep.toml``, the patches in ``tests/cases/``;
+``make test`` runs the check). ``signoff run signoff/fonyod_mep.toml --only faults`` on the
+files of this change passed both items in 52 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Test
+     - What it reads with the fault
+   * - ``rtl/fft_engine.v``, function ``outside``: a stored value equal to a shift threshold
+       counts as above it (``value >= threshold`` for ``value > threshold``)
+     - the ``scaling`` cases, played after the ``fullscale`` cases in the run
+       ``+test=fullscale +more=scaling``
+     - six gates fail; the first, gate 24, gives power 0x83f2, velocity 0x23d9 and width
+       0x40a9 against 0x83f3, 0x23da and 0x40a7
+   * - ``rtl/fonyod_mep.v``: ``assign scan_out = 8'd0`` removed
+     - ``make reset-x``, the four-state RTL simulation, which requires ``scan_out`` to be 0 in
+       every clk cycle, in reset too
+     - ``FAIL reset x: scan_out not 0 in 419 clk cycles`` (it reads ``zzzzzzzz``)
+
+Stage shift ties
+----------------
+
+The scaling rule of the specification (FFT, Scaling rule) takes no shift up to a largest
+magnitude of 11580, and one bit up to 23160, inclusive. The fault changes the shift only where a
+stage stores +11580 or +23160 as its largest magnitude. The reference model, run over every gate
+of the eleven other case files, finds no stage whose largest stored magnitude equals either
+threshold, and counting such a tie as above the threshold changes the moments of none of them.
+
+``python3 model/gen_cases.py`` now also writes ``tests/cases/scaling.hex`` (``build_scaling``):
+12 gates with the default settings. Ten are weather gates, scaled so that the largest magnitude
+that one of the first five stages stores is exactly 11580, once at +11580 and once at -11580
+for each stage. Two carry a pair of inputs at +11580 and -11580 (samples 0 and 32) on small
+weather, so that the first stage stores exactly +23160 or -23160; a stored 23160 needs a
+butterfly to double the largest value that it reads, which the generator found in no scaled
+weather gate, so later stages have no 23160 tie. The generator keeps only gates whose moments
+change when the model counts the tie as above the threshold (``counted_above``). The six
+positive ties catch the fault above. A copy of ``fft_engine.v`` whose negative branch counts
+-threshold as above it (``value <= 16'd0 - threshold``), built and run once by hand with
+Verilator, fails on the six negative ties (gates 25 to 35, odd).
+
+The testbench takes at most twelve runs, and all twelve are in use, so the ``fullscale`` run
+reads a second case file: ``+more=NAME`` appends its settings sets and gates after those of the
+run's own file. A run fails when that file is missing or takes the settings sets past eight
+(tried once with ``+more=nothing`` and ``+more=window``). The locked case files are unchanged;
+the generator still writes them byte for byte.
+
+Undriven scan outputs
+---------------------
+
+The interface description gives ``scan_out`` as 0 in the RTL, and the flow drives it from the
+stitched chains. The testbench cannot check it: it runs on the netlists too, where ``scan_out``
+follows the last flop of each chain, and Verilator simulates two states, so it cannot tell an
+undriven output from a driven one. The four-state simulation (``flow/reset_x_tb.v``, Icarus)
+runs on the RTL alone and now fails on any ``scan_out`` bit that is not 0 in any clk cycle,
+with its other verdict kept. ``make test`` runs it (``make reset-x``) and its selftest
+(``make reset-x-selftest``), which must fail with the resets left out and on a copy of the top
+level without the assignment.

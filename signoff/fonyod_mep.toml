@@ -54,3 +54,14 @@ reason = "each reset is asserted asynchronously and released through its two-sta
 what = "constant_output"
 names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "every register is at most 16 bits wide, so the upper half of the read data is always 0"
+
+# Faults that the tests must catch. The RTL is the same at both levels, so
+# only the base configuration plants them.
+[[fault]]
+patch = "tests/cases/fault_fft_tie_above.patch"
+fails = "bench:run/test=fullscale,more=scaling"
+
+[[fault]]
+patch = "tests/cases/fault_scan_out_undriven.patch"
+command = "make reset-x"
+says = "FAIL reset x: scan_out not 0"

@@ -162,6 +162,8 @@ module fonyod_mep_tb;
 
   // Case file
   logic [31:0] case_words [0:CASE_WORDS-1];
+  logic [31:0] file_words [0:CASE_WORDS-1];
+  int case_end = 0;
   int settings_count = 0;
   int gate_total = 0;
   int settings_offset [0:7];
@@ -215,38 +217,74 @@ module fonyod_mep_tb;
     return case_words[settings_offset[index] + 2 + n][15:0];
   endfunction
 
-  task automatic load_cases();
+  // Append one case file to the cases of the run: its settings sets follow those already loaded,
+  // and its gates name their sets after them
+  task automatic append_cases(input string name);
+    string path;
+    int sets;
+    int gates;
     int offset;
+    int set_index;
+    path = {"tests/cases/", name, ".hex"};
+    for (int index = 0; index < CASE_WORDS; index++)
+      file_words[index] = 32'hffffffff;
+    $readmemh(path, file_words);
+    sets = int'(file_words[0]);
+    gates = int'(file_words[1]);
+    if (sets < 1 || settings_count + sets > 8 || gates < 1 || gate_total + gates > MAX_GATES) begin
+      fail($sformatf("cannot read %s after %0d gates and %0d settings sets", path, gate_total,
+                     settings_count));
+      finish_run();
+      return;
+    end
+    offset = 2;
+    for (int index = 0; index < sets; index++) begin
+      settings_offset[settings_count + index] = case_end + offset - 2;
+      offset += SETTINGS_WORDS;
+    end
+    for (int gate = 0; gate < gates; gate++) begin
+      gate_offset[gate_total + gate] = case_end + offset - 2;
+      set_index = int'((file_words[offset] >> 13) & 7);
+      if (file_words[offset] === 32'hffffffff || set_index >= sets) begin
+        fail($sformatf("%s ends inside gate %0d or names a missing settings set", path, gate));
+        finish_run();
+      return;
+        return;
+      end
+      file_words[offset][15:13] = 3'(settings_count + set_index);
+      offset += HEADER_WORDS + int'((file_words[offset] >> 16) & 32'h7f);
+      if (offset > CASE_WORDS || case_end + offset - 2 > CASE_WORDS) begin
+        fail($sformatf("%s ends inside gate %0d", path, gate));
+        finish_run();
+      return;
+        return;
+      end
+    end
+    if (file_words[offset - 1] === 32'hffffffff
+        || (offset < CASE_WORDS && file_words[offset] !== 32'hffffffff)) begin
+      fail($sformatf("%s does not match its header", path));
+      finish_run();
+      return;
+    end
+    for (int index = 2; index < offset; index++)
+      case_words[case_end + index - 2] = file_words[index];
+    case_end += offset - 2;
+    settings_count += sets;
+    gate_total += gates;
+    note($sformatf("loaded %s: %0d gates, %0d settings sets", path, gates, sets));
+  endtask
+
+  // The run's case file, and a second one after it where +more= names one
+  task automatic load_cases();
+    string more_name;
     if (!$value$plusargs("cases=%s", case_name))
       case_name = test_name;
     case_path = {"tests/cases/", case_name, ".hex"};
     for (int index = 0; index < CASE_WORDS; index++)
       case_words[index] = 32'hffffffff;
-    $readmemh(case_path, case_words);
-    settings_count = int'(case_words[0]);
-    gate_total = int'(case_words[1]);
-    if (settings_count < 1 || settings_count > 8 || gate_total < 1 || gate_total > MAX_GATES) begin
-      fail($sformatf("cannot read %s", case_path));
-      finish_run();
-    end
-    offset = 2;
-    for (int index = 0; index < settings_count; index++) begin
-      settings_offset[index] = offset;
-      offset += SETTINGS_WORDS;
-    end
-    for (int gate = 0; gate < gate_total; gate++) begin
-      gate_offset[gate] = offset;
-      offset += HEADER_WORDS + length_of(gate);
-      if (offset > CASE_WORDS || header_of(gate) === 32'hffffffff) begin
-        fail($sformatf("%s ends inside gate %0d", case_path, gate));
-        finish_run();
-      end
-    end
-    if (case_words[offset - 1] === 32'hffffffff || case_words[offset] !== 32'hffffffff) begin
-      fail($sformatf("%s does not match its header", case_path));
-      finish_run();
-    end
-    note($sformatf("loaded %s: %0d gates, %0d settings sets", case_path, gate_total, settings_count));
+    append_cases(case_name);
+    if ($value$plusargs("more=%s", more_name))
+      append_cases(more_name);
   endtask
 
   // Clocks

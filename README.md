@@ -88,10 +88,10 @@ against its aim of 1.5 ns (signoff/pending).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off of lock, design, testbench, coverage and mutants, the FFT and handshake unit testbenches with their selftests, the flow through placement with its checks, and the sign-off tool's early check on the placed database |
+| `make test` | the CI test: sign-off of lock, design, testbench, coverage, mutants and planted faults, the FFT and handshake unit testbenches and the four-state reset simulation with their selftests, the flow through placement with its checks, and the sign-off tool's early check on the placed database |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/fonyod_mep/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations, the pin comparison and the power by class; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and `SIGNOFF_FLAGS=--release` applies the release bars, in runs of their own, since the command refuses both at once |
+| `make signoff` | both revisions: the whole flow to GDS with the ECO rounds, the hand-off views and their check, the floorplan check and the project's own scripts (scan shift through every chain, unknown control outputs after reset and `scan_out` at 0 in the RTL, outline, strip, channel density, clock skew and TopMetal2 measurements, clock report), then `signoff run` on both configurations, the pin comparison and the power by class; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and `SIGNOFF_FLAGS=--release` applies the release bars, in runs of their own, since the command refuses both at once |
 | `make place REVISION=narrow` | any stage of the narrow revision, into `build/fonyod_mep_narrow/`; its scan chains are stitched in the base's order, which sign-off's frozen check holds |
 | `make views` | LEF, Liberty at three corners, netlists, SPEF, SDC and the pin list from the routed database, into `build/fonyod_mep/views/` (or the narrow folder) |
 | `make view-figures` | the port-timing rows of the integration notes, read from the Liberty views |
@@ -100,6 +100,7 @@ against its aim of 1.5 ns (signoff/pending).
 | `make power-classes` | sums sign-off's per-instance power list by class (tree buffers, dummy loads, clock gates, registers, SRAMs, other) and holds the tree to 14 mW and the block to 53 mW; `make power-classes-selftest` shows it failing on a damaged list |
 | `make area-account` | the cell area that each stage added, by class |
 | `make unit-fft` | the FFT unit testbench, which holds the last stage |
+| `make reset-x` | the four-state simulation of the RTL (Icarus): no control output unknown in 400 clk cycles after reset, and `scan_out` 0 in every cycle |
 | `make unit-handshake` | the handshake unit testbench, which asserts each reset at swept offsets after a request rises and fails on a held word that changes while its receiver waits on it |
 | `python3 model/gen_cases.py` | writes the testbench's cases in `tests/cases/` from the reference model |
 
