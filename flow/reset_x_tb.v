@@ -69,19 +69,20 @@ module reset_x_tb;
   always @(negedge clk) begin
     if (scan_out !== 8'd0) begin
       if (scan_wrong < 5)
-        $display("reset x: at %0t ns scan_out %b", $time, scan_out);
+        $display("reset x: at %0t scan_out %b", $realtime, scan_out);
       scan_wrong = scan_wrong + 1;
     end
   end
 
   initial begin
+    $timeformat(-9, 2, " ns", 0);
     // Hold both resets for eight pclk cycles, unless told to leave them out
     if (!$test$plusargs("no_reset")) begin
       repeat (8) @(posedge pclk);
     end
     rst_n = 1;
     presetn = 1;
-    $display("reset x: resets released at %0t ns", $time);
+    $display("reset x: resets released at %0t", $realtime);
 
     // Check the control outputs in every clk cycle from the release on
     for (cycle = 0; cycle < 400; cycle = cycle + 1) begin
