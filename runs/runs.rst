@@ -755,6 +755,27 @@ propagated clocks, and those of the signoff runs are the sign-off tool's on extr
      - 0
      - 76,287 (sign-off's synth_cells)
      - 1,411,730 (sign-off's cell area)
+   * - signoff-14
+     - 0dc5069: release 1.2's RTL and flow, with the tests for two faults; clean clone at 7
+       threads, one make signoff without --record
+     - ECO, GDS, views, own checks, pin comparison, power classes and the sign-off run
+     - +0.021 (sign-off)
+     - 0
+     - +0.055 (sign-off, fast)
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - 1,399,744 (sign-off's cell area)
+   * - signoff-14, narrow
+     - as signoff-14, narrow outline
+     - ECO, GDS, views, own checks and the sign-off run
+     - +0.107 (sign-off)
+     - 0
+     - +0.053 (sign-off, fast)
+     - 0
+     - 0
+     - 76,287 (sign-off's synth_cells)
+     - 1,414,787 (sign-off's cell area)
 
 Run bench-1 is the testbench on the RTL of place-3 (``signoff run signoff/fonyod_mep.toml
 --only design,bench``): all eleven runs pass, with 389 cycles per gate in the sustained workload
@@ -791,3 +812,4 @@ Records
 - eco-7, signoff-11: `signoff_eleventh.rst`
 - cts-22, cts-23, signoff-12: `signoff_twelfth.rst`
 - eco-10, eco-11, signoff-13: `signoff_thirteenth.rst`
+- faults that passed CI: `mutants.rst`; signoff-14: `signoff_fourteenth.rst`

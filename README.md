@@ -40,6 +40,14 @@ signoff-8's figures. Release 1.1 (the clock trees, runs/signoff_ninth.rst) was n
 its layouts and those of signoff-10 to signoff-12 (runs/signoff_tenth.rst to
 runs/signoff_twelfth.rst) are superseded by signoff-13's.
 
+Since 1.2 the testbench's `fullscale` run also plays cases whose FFT stages store a value equal
+to a shift threshold, the four-state simulation also holds `scan_out` at 0 in the RTL, and the
+base configuration plants two faults that these tests must catch (runs/mutants.rst).
+signoff-14, the whole flow and sign-off on commit 0dc5069 (not a release run), gave SIGNOFF PASS
+at both levels with these tests passing on RTL and netlists; its placement moved the base's setup
+slack to +0.021 ns and the narrow revision's latest clk register to 2.793 ns, over the
+specification's 2.7 ns budget (runs/signoff_fourteenth.rst).
+
 | Target | Limit | Base, 1.2 (signoff-13) | Narrow, 1.2 (signoff-13) | Base, 1.0 (signoff-8) | Narrow, 1.0 (signoff-8) |
 |---|---|---|---|---|---|
 | clk setup at slow with OCV | slack >= 0, flow aims at +0.1 ns | +0.137 ns | +0.043 ns | +0.005 ns | +0.045 ns |
@@ -79,7 +87,7 @@ against its aim of 1.5 ns (signoff/pending).
 
 - `signoff`, the machine's sign-off command. It is the project's only sign-off, and the
   project writes no copy or wrapper of its checks.
-- Yosys (with its built-in `read_slang`), OpenROAD, Verilator, KLayout and Python 3, as
+- Yosys (with its built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, as
   installed on the machine.
 - The IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and its flow platform files in
   `$FLOW_HOME/platforms/ihp-sg13g2`.
